@@ -5,11 +5,9 @@ load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Extract the routed wires, one set for both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Read the routed wires' parasitics, extracted in a session of its own
+# because extraction rewrites the wires that it measures
 set spef $::env(RESULTS_DIR)/5_4_eco.spef
-write_spef $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
@@ -18,10 +16,33 @@ foreach corner {slow fast} {
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "ECO: routed worst setup slack %.1f ps, hold slack %.1f ps" $setup_slack $hold_slack]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+
+# Find the nets of the router's remaining violations
+set drc_nets {}
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {[file exists $drc_report]} {
+  set report [open $drc_report]
+  foreach line [split [read $report] "\n"] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $drc_nets $net] < 0} {
+        lappend drc_nets $net
+      }
+    }
+  }
+  close $report
+}
+puts "ECO: [llength $drc_nets] signal nets in the router's remaining violations"
+if {$setup_slack >= 0 && $hold_slack >= 0 && ![llength $drc_nets]} {
   puts "ECO: nothing to repair"
   return
 }
+
+# Keep the routed database
 file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_before_eco.odb
 
 # Note where each net's pins are, to find the nets that the repair touches
@@ -42,13 +63,34 @@ proc net_pins {block} {
 # Repair hold first, then setup, on the extracted wires
 remove_fillers
 set before [net_pins $block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use $::env(XCDR_SLVT_CELLS)
 repair_timing_helper -hold
 repair_timing_helper -setup
 source [file join $::env(XCDR_FLOW) slvt_cap.tcl]
+
+# Legalize only the new and resized cells: hold every other cell where it
+# was routed for the time of the detailed placement
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} continue
+  if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  set status [$inst getPlacementStatus]
+  if {$status ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend held $inst
+}
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+puts "ECO: [llength $held] cells held in place during legalization"
 
 # Drop the wires of every net whose pins changed or moved
 set after [net_pins $block]
@@ -61,17 +103,75 @@ dict for {name places} $after {
   }
   incr rerouted
 }
+foreach net $drc_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
 puts "ECO: $rerouted nets to route again"
 global_route -end_incremental
 
-# Route the changed nets and fill the rows again
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+# Route the changed nets. The router can stop on a pin without an access
+# point (DRT-1231) on a net that the repair did not touch, beside a new or
+# moved cell: drop the wires of every net on the cells next to those once,
+# and route again.
+proc changed_neighbour_nets {block changed_insts margin} {
+  set nets [dict create]
+  set boxes {}
+  foreach inst $changed_insts {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach b $boxes {
+      lassign $b x0 y0 x1 y1
+      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set nets [$net getName] $net
+      }
+      break
+    }
+  }
+  return [dict values $nets]
+}
+set drt_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+if {[catch {detailed_route {*}$drt_args} err]} {
+  puts "ECO: detailed routing stopped ($err); routing the changed cells' neighbours again"
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  global_route -start_incremental
+  set dropped 0
+  foreach net [changed_neighbour_nets $block $changed [expr {2 * [$block getDbUnitsPerMicron]}]] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr dropped
+    }
+  }
+  puts "ECO: $dropped neighbour nets to route again"
+  global_route -end_incremental
+  detailed_route {*}$drt_args
+}
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# Report the result on freshly extracted wires
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+# Report the result on freshly extracted wires, after the database is written
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 foreach corner {slow fast} {
@@ -79,4 +179,3 @@ foreach corner {slow fast} {
 }
 puts [format "ECO: repaired worst setup slack %.1f ps, hold slack %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -27,9 +27,11 @@ cts:
 route:
 	$(FLOW_MAKE) route
 
-# Repair the last violations on the routed database, once for each routing
+# Repair the last violations on the routed database, once for each routing.
+# Extraction rewrites the routed wires, so it runs in a session of its own.
 eco: route
 	@if [ ! -f $(FLOW_RESULTS)/5_route_eco.done ] || [ $(FLOW_RESULTS)/5_route.odb -nt $(FLOW_RESULTS)/5_route_eco.done ]; then \
+	  $(FLOW_MAKE) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run || exit 1; \
 	  $(FLOW_MAKE) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run || exit 1; \
 	  touch $(FLOW_RESULTS)/5_route_eco.done; \
 	fi

@@ -7,6 +7,40 @@
 source [file join $::env(XCDR_FLOW) netlist.tcl]
 set block [ord::get_db_block]
 
+# Give each functional input pin the cell that drives it, through buffers
+proc functional_sources {block} {
+  set sources [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match BUF* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SI SE CLK}} continue
+      set net [$iterm getNet]
+      set source none
+      while {$net ne "NULL"} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+          if {[$candidate isOutputSignal]} {
+            set driver $candidate
+          }
+        }
+        if {$driver eq ""} {
+          set source port
+          break
+        }
+        set driver_inst [$driver getInst]
+        if {![string match BUF* [[$driver_inst getMaster] getName]]} {
+          set source [$driver_inst getName]
+          break
+        }
+        set net [[$driver_inst findITerm A] getNet]
+      }
+      dict set sources "[$inst getName]/[[$iterm getMTerm] getName]" $source
+    }
+  }
+  return $sources
+}
+set sources_before [functional_sources $block]
+
 # Find the scan input pin that a net feeds, through any buffers that repair
 # has put on it, and note those buffers
 proc scan_load {net} {
@@ -70,7 +104,9 @@ while {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
   for {set index [expr {[llength $ordered] - 1}]} {[module_of [lindex $ordered $index]] eq "xcdr_sync"} {incr index -1} {}
   set ordered [concat [lreplace $ordered $index $index] [list [lindex $ordered $index]]]
 
-  # Follow scan_out back through its buffers to the old last flop
+  # Follow scan_out back through the buffers that serve it alone. A buffer
+  # whose output also feeds functional logic must stay on its flop, so the
+  # new last flop is joined below it.
   set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set out_iterm ""
   while {1} {
@@ -81,8 +117,21 @@ while {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
       }
     }
     if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set loads [llength [$net getITerms]]
+    if {$out_iterm ne "" && $loads > 2} break
     set out_iterm [[$driver getInst] findITerm A]
     set net [$out_iterm getNet]
+  }
+  set source $net
+  while {1} {
+    set driver ""
+    foreach iterm [$source getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set source [[[$driver getInst] findITerm A] getNet]
   }
   set old_last [lindex $flops end]
   if {$out_iterm eq "" || $driver eq "" || [$driver getInst] ne $old_last} {
@@ -133,3 +182,16 @@ while {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
   set chain_buffers {}
   incr chain
 }
+
+# Check that no functional input changed its source
+set moved 0
+dict for {pin source} [functional_sources $block] {
+  if {[dict get $sources_before $pin] ne $source} {
+    puts "Scan: $pin moved from [dict get $sources_before $pin] to $source"
+    incr moved
+  }
+}
+if {$moved} {
+  error "Scan: reordering moved $moved functional inputs"
+}
+puts "Scan: every functional input keeps its source"

@@ -55,6 +55,11 @@ reason = "buffer reset handshake levels"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["g_lane[*].u_ebuf_write.overflow_held"]
+reason = "lane overflow level, set by a dropped block and held until the next flush"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_mgmt.config_request", "g_lane[*].u_lane_rx.config_ack", "u_mgmt.snapshot_request", "g_lane[*].u_lane_rx.snapshot_ack"]
 reason = "four-phase request and acknowledge levels of the configuration and snapshot handshakes"
 

@@ -201,8 +201,10 @@ module xcdr_tb;
     end else begin
       core_reset_cycles = 0;
     end
-    if (core_rst_n && scan_out !== 16'h0000) begin
-      fail("scan_out is not 0 in functional operation");
+    // The RTL ties scan_out low, while a stitched netlist drives it from each
+    // chain's last flop, so only an unknown level is an error here
+    if (core_rst_n && $isunknown(scan_out)) begin
+      fail("scan_out is unknown in functional operation");
     end
   end
 

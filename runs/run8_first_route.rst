@@ -1,0 +1,82 @@
+Run 8: first routed and streamed layout
+=======================================
+
+Commit ``8ca9163`` was run with ``make final NUM_CORES=8`` from run 7's
+placement, whose inputs are unchanged since ``7e23d32``. The clock tree stage
+ran again because the clock gates with little enable slack now stay beside
+their enable logic. The machine was shared with a second detailed route of
+run 7's database until the fifth pass, which was then stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - clock tree and repair
+     - 5,007 hold buffers, 51,379 cells, 6 SLVT cells; worst setup slack
+       +0.01 ps and hold +8.8 ps with estimated parasitics
+   * - global routing
+     - no overflow (28.3% of resources used), 64 buffers from design repair
+       and 423 hold buffers; worst setup slack -0.45 ps (TNS -0.65 ps)
+   * - detailed routing
+     - 0 violations after 21 passes and 3 h 25 min, no antenna violation
+   * - ECO stage
+     - stopped, see below; the layout was finished without it
+   * - finish
+     - ``6_final.odb``, DEF, netlist and GDS, then extraction (``6_final.spef``)
+
+Detailed routing went from 27,804 violations to 0:
+
+.. code-block:: text
+
+   pass   0      1      2      3      4    5    6    7    8    9
+          27,804 6,977  6,589  1,945  1,214 912 700  593  550  469
+   pass  10     11     12     13     14    15   16   17   18   19-20
+          368    248    172    69     27    23   23   23   4    4, then 0
+
+The early passes took 20 to 35 minutes each, the later ones 1 to 10. The
+remaining violations after the fifth pass lay between the register file
+columns (x 120 to 160 um, y 100 to 160 um), among the write sides' flag flops
+and the read side's flag multiplexers.
+
+ECO stage
+---------
+
+On the routed, extracted database the worst setup slack was -21.5 ps and the
+worst hold slack -8.2 ps. The stage inserted 67 hold buffers, repaired setup
+to +1.8 ps with the extracted parasitics, and marked 378 nets to route again.
+The router then reported 859,886 violations at 30% of its first pass, so the
+run was stopped. The stage had extracted the parasitics in the same session
+before the repair, and extraction rewrites the routed wires that it measures,
+so the router saw the whole layout broken. From this commit on, the stage
+extracts in a session of its own (``flow/eco_extract.tcl``) and extracts
+again only after the database is written. A rerun of the stage on run 8's
+routed database with that change is recorded below when it finished.
+
+Sign-off
+--------
+
+The whole ``signoff run`` on this layout (without the ECO) is summarised in
+``runs/signoff_run8.txt``. Its main findings:
+
+* ``equiv`` and ``gatesim``: 146 registers of lane 1's receiver have next
+  states that differ from the synthesised netlist. The scan reorder after the
+  clock tree traced ``scan_out[n]`` back through a placement buffer that also
+  fed functional logic, and moved that buffer onto the chain's new last flop.
+  Lane 1's ``input_block[40]`` then lost its loads to ``input_block[53]``.
+  The reorder now stops at the first buffer whose output has other loads,
+  and it ends with a check that every functional input pin is still driven,
+  through buffers, by the same cell. On run 8's placed database the check
+  passes with the new tracing and fails with the old one (5 inputs of lane
+  1's receiver moved to ``write_payload[35]``).
+* ``gatesim`` on the final netlist also stopped on the bench's own check that
+  ``scan_out`` is 0 in functional operation, which holds only for the RTL. The
+  bench now fails only on an unknown level there.
+* ``slack``: setup -21.5 ps at the slow corner (30 endpoints, mapper buffer
+  output register), ``mgmt_out_data[22]`` output budget -4.2 ps, hold -8.2 ps
+  at the fast corner (5 endpoints at the mapper memory's write data). These
+  are the ECO stage's work.
+* ``electrical``: 259 pins over the specification's 320 ps slew at the slow
+  corner, the worst 496 ps in the read side. The flow's design repair works
+  to Liberty's limits, as the flow's constraints give no maximum transition.
+* ``crossings``: the lane overflow level had no entry, and now has one.
