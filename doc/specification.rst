@@ -830,7 +830,10 @@ sets the insertion of its domain.
 The scan chains are reordered after the tree, so that each chain passes
 through all the flops of one clock leaf before it moves to the next. A chain
 keeps its flops and its ends, so the balance and the rule on synchronizers
-hold. Only the steps between leaves then need hold buffers.
+hold. Only the steps between leaves then need hold buffers. A buffer on a
+chain's way to ``scan_out`` that also drives functional logic stays on its
+flop, and the reorder stops the flow if any functional input pin is driven by
+another cell afterwards.
 
 Scan
 ----

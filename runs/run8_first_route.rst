@@ -80,3 +80,77 @@ The whole ``signoff run`` on this layout (without the ECO) is summarised in
   corner, the worst 496 ps in the read side. The flow's design repair works
   to Liberty's limits, as the flow's constraints give no maximum transition.
 * ``crossings``: the lane overflow level had no entry, and now has one.
+
+Measurements
+------------
+
+``make measure`` on the final database with ``6_final.spef`` (the clock
+report in one session for each corner and mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measurement
+     - Result
+   * - clock skew, slow corner
+     - core_clk 105.4 ps, rx_clk0 to 3 194.4 to 241.6 ps, against 80 ps
+       (fast corner: core_clk 72.5 ps, lanes 133.9 to 185.5 ps)
+   * - clock insertion, slow corner
+     - core_clk 429.4 ps, lanes 293.6 to 330.2 ps, against 350 ps
+   * - lane input registers, slow corner
+     - 88.6 to 110.9 ps against 90 ps
+   * - Gray buses
+     - all eight pass at both corners: spread at most 108.3 ps, latest bit
+       541.6 ps at the slow corner
+   * - SLVT share
+     - 8 of 51,866 cells
+   * - utilization of the L
+     - 56.3% (cells and taps 7,693 um2, macros 3,933 um2), 2.3 points over
+       54%
+   * - scan shift
+     - 16 chains shift their patterns, 23,995 checks
+   * - four-state check
+     - no control output unknown in 600 core cycles after reset
+
+Lane clock tree trials
+----------------------
+
+To find how far the lane trees can come, trial hooks (not part of the flow)
+rebuilt the four lane trees on run 8's placement and were measured with
+``make clock-report`` at the slow corner. The flag bank of each lane sits 110
+to 145 um from the lane's clock pin, and its branch takes the port ramp, the
+pin buffer, a feed buffer, about 40 ps of wire, the clock gate and one leaf
+level. That comes to about 175 ps at the lightest, above the 170 ps that the
+90 ps input registers leave for an 80 ps skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Lane skew (ps)
+     - Lane insertion (ps)
+     - Input registers (ps)
+     - Hold buffers at the tree
+   * - run 8 as built
+     - 189 to 204
+     - 286 to 304
+     - 92 to 114
+     - 5,007
+   * - separate trees per gate and region, fed from the pin, LVT
+     - 150 to 175
+     - 242 to 274
+     - 92 to 102
+     - 3,891
+   * - the same with SLVT tree cells
+     - 133 to 155
+     - 214 to 241
+     - 81 to 90.1
+     - 3,748
+   * - the same with far regions fed from the pin buffer
+     - 119 to 133
+     - 205 to 216
+     - 82 to 91.5
+     - 3,485
+
+No construction reached 80 ps with this placement. Meeting it needs the flag
+banks near the lane pins, which is a floorplan change.

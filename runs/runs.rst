@@ -95,6 +95,17 @@ standard cells and taps, without the 3,933 um2 of macros.
      - 1,265 after the fifth pass, still converging
      - 51,228 after the tree
      - not read
+   * - 8
+     - ``8ca9163``
+     - routed with no violation, streamed and extracted; whole sign-off run
+       (the ECO stage stopped, see the record)
+     - -21.5 after extraction (mapper buffer output register)
+     - -0.34
+     - -8.2 at the fast corner (5 endpoints), 5,007 + 423 hold buffers
+     - none (28% of resources)
+     - 0 after 21 passes
+     - 51,866
+     - 7,693 with taps
 
 Records
 -------
@@ -109,3 +120,5 @@ Records
 * ``run6_corridor.rst``: the corridor floorplan through global routing, and
   the off-track pins that stopped detailed routing
 * ``run7_clean_rebuild.rst``: the rebuild with the pins on the tracks
+* ``run8_first_route.rst``: the first routed and streamed layout, its
+  sign-off run, the scan reorder fault and the ECO stage's extraction fault
