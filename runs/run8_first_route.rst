@@ -154,3 +154,14 @@ level. That comes to about 175 ps at the lightest, above the 170 ps that the
 
 No construction reached 80 ps with this placement. Meeting it needs the flag
 banks near the lane pins, which is a floorplan change.
+
+Hand-off views
+--------------
+
+The commands of ``make handoff`` were run on run 8's final database (the
+target itself would first run the ECO stage): ``do-generate_abstract`` once
+with ``CORNERS=slow`` and once with ``CORNERS=fast``, each in its own session,
+and the abstract LEF. The two Liberty views differ as they should, for
+example ``map_valid`` rises 488 ps after the clock in the slow view and 291 ps
+in the fast one at the smallest load. The views carry run 8's faults and are
+not signed off.
