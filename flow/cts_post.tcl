@@ -93,6 +93,12 @@ source [file join $::env(XCDR_FLOW) scan_reorder.tcl]
 # Time the port budgets against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(XCDR_FLOW_SDC)
+
+# Limit data slew for the repairs from here on. The constraints leave it to
+# Liberty, and run 8 ended with 259 pins over the 320 ps that sign-off holds,
+# so repair works to 280 ps, below it by the step from estimated to routed
+# parasitics. The stage's written SDC carries the limit into routing.
+set_max_transition 280 [current_design]
 estimate_parasitics -placement
 
 # Repair with SLVT allowed, then hold its share under the cap
