@@ -77,8 +77,10 @@ The whole ``signoff run`` on this layout (without the ECO) is summarised in
   at the fast corner (5 endpoints at the mapper memory's write data). These
   are the ECO stage's work.
 * ``electrical``: 259 pins over the specification's 320 ps slew at the slow
-  corner, the worst 496 ps in the read side. The flow's design repair works
-  to Liberty's limits, as the flow's constraints give no maximum transition.
+  corner, the worst 496 ps behind a ``BUFx5`` with 48 loads in the read
+  side. The flow's constraints gave design repair no maximum transition. From
+  ``96aa0a9`` on, the clock tree stage sets 280 ps for the repairs that
+  follow, which no run has used yet.
 * ``crossings``: the lane overflow level had no entry, and now has one.
 
 Measurements
