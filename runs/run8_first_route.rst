@@ -50,8 +50,12 @@ run was stopped. The stage had extracted the parasitics in the same session
 before the repair, and extraction rewrites the routed wires that it measures,
 so the router saw the whole layout broken. From this commit on, the stage
 extracts in a session of its own (``flow/eco_extract.tcl``) and extracts
-again only after the database is written. A rerun of the stage on run 8's
-routed database with that change is recorded below when it finished.
+again only after the database is written. A rerun of the fixed stage on a
+copy of run 8's routed database extracted cleanly, found the same -21.5 ps
+and -8.2 ps, inserted the same 67 hold buffers and rerouted 378 nets. Its
+router left 748 violations after the first pass and 367 after the second,
+about 25 minutes a pass, and was still running when this record was written,
+so no repaired layout exists yet.
 
 Sign-off
 --------
