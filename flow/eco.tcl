@@ -37,9 +37,22 @@ if {[file exists $drc_report]} {
   close $report
 }
 puts "ECO: [llength $drc_nets] signal nets in the router's remaining violations"
-if {$setup_slack >= 0 && $hold_slack >= 0 && ![llength $drc_nets]} {
+
+# Clock pins over sign-off's slew limit (60 ps at the typical corner, read
+# here at the slow corner), and pins over the constraints' maximum transition
+source [file join $::env(XCDR_FLOW) clock_leaves.tcl]
+set clock_slew_limit 60.0
+set slow_clock_pins 0
+foreach item [clock_pin_slews] {
+  if {[lindex $item 1] > $clock_slew_limit} {
+    incr slow_clock_pins
+  }
+}
+set slew_violations [sta::max_slew_violation_count]
+puts "ECO: $slow_clock_pins clock pins over $clock_slew_limit ps, $slew_violations pins over their maximum transition"
+if {$setup_slack >= 0 && $hold_slack >= 0 && ![llength $drc_nets] && !$slow_clock_pins && !$slew_violations} {
   puts "ECO: nothing to repair"
-  return
+  exit 0
 }
 
 # Keep the routed database
@@ -70,6 +83,13 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use $::env(XCDR_SLVT_CELLS)
+# Split the slow clock leaves first, so that hold and setup repair see the
+# clock arrivals that the layout will have; then mend data slew
+set split [split_slow_clock_leaves $block $clock_slew_limit]
+puts "ECO: [llength $split] clock buffers added"
+if {$slew_violations} {
+  repair_design_helper
+}
 repair_timing_helper -hold
 repair_timing_helper -setup
 source [file join $::env(XCDR_FLOW) slvt_cap.tcl]
@@ -91,6 +111,24 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 puts "ECO: [llength $held] cells held in place during legalization"
+
+# A trial on a copy may stop here, before any wire is changed. Its figures
+# are rough: a net whose pins changed keeps its extracted values
+if {[info exists ::env(XCDR_ECO_TRIAL)] && $::env(XCDR_ECO_TRIAL)} {
+  set slow_clock_pins 0
+  foreach item [lsort -real -decreasing -index 1 [clock_pin_slews]] {
+    lassign $item pin slew
+    if {$slew <= $clock_slew_limit} break
+    incr slow_clock_pins
+    if {$slow_clock_pins <= 20} {
+      puts [format "ECO trial: clock pin %s %.1f ps on %s" [get_full_name $pin] $slew [get_full_name [get_nets -of_objects $pin]]]
+    }
+  }
+  puts [format "ECO trial: setup slack %.1f ps, hold slack %.1f ps, %d clock pins over %.0f ps, %d pins over their maximum transition, %d cells" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    $slow_clock_pins $clock_slew_limit [sta::max_slew_violation_count] [llength [$block getInsts]]]
+  exit 0
+}
 
 # Drop the wires of every net whose pins changed or moved
 set after [net_pins $block]
@@ -177,5 +215,12 @@ write_spef $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
-puts [format "ECO: repaired worst setup slack %.1f ps, hold slack %.1f ps" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+set slow_clock_pins 0
+foreach item [clock_pin_slews] {
+  if {[lindex $item 1] > $clock_slew_limit} {
+    incr slow_clock_pins
+  }
+}
+puts [format "ECO: repaired worst setup slack %.1f ps, hold slack %.1f ps, %d clock pins over %.0f ps, %d pins over their maximum transition" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+  $slow_clock_pins $clock_slew_limit [sta::max_slew_violation_count]]
