@@ -50,7 +50,21 @@ foreach item [clock_pin_slews] {
 }
 set slew_violations [sta::max_slew_violation_count]
 puts "ECO: $slow_clock_pins clock pins over $clock_slew_limit ps, $slew_violations pins over their maximum transition"
-if {$setup_slack >= 0 && $hold_slack >= 0 && ![llength $drc_nets] && !$slow_clock_pins && !$slew_violations} {
+
+# Lanes whose input registers lie too far before the lane's mean clock
+# arrival. Sign-off allows 114 ps; this session's late arrivals, with the
+# derates, read about 7% wider than sign-off's on run 8 (156 to 167 ps
+# against 146 to 155 ps), so 110 ps here leaves about 12 ps.
+source [file join $::env(XCDR_FLOW) lane_input_delay.tcl]
+set lane_input_target 110.0
+set lanes_apart 0
+foreach lane {0 1 2 3} {
+  if {[lindex [lane_input_deviation $lane] 2] > $lane_input_target} {
+    incr lanes_apart
+  }
+}
+puts "ECO: $lanes_apart lanes with input registers over $lane_input_target ps before the mean arrival"
+if {$setup_slack >= 0 && $hold_slack >= 0 && ![llength $drc_nets] && !$slow_clock_pins && !$slew_violations && !$lanes_apart} {
   puts "ECO: nothing to repair"
   exit 0
 }
@@ -83,8 +97,11 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use $::env(XCDR_SLVT_CELLS)
-# Split the slow clock leaves first, so that hold and setup repair see the
-# clock arrivals that the layout will have; then mend data slew
+# Mend the clock first, so that hold and setup repair see the clock
+# arrivals that the layout will have: delay the lanes' input branches, split
+# the slow clock leaves; then mend data slew
+set lane_delays [delay_lane_input_branches $block $lane_input_target 6]
+puts "ECO: [llength $lane_delays] buffers added in front of the lanes' input branches"
 set split [split_slow_clock_leaves $block $clock_slew_limit]
 puts "ECO: [llength $split] clock buffers added"
 if {$slew_violations} {
@@ -123,6 +140,10 @@ if {[info exists ::env(XCDR_ECO_TRIAL)] && $::env(XCDR_ECO_TRIAL)} {
     if {$slow_clock_pins <= 20} {
       puts [format "ECO trial: clock pin %s %.1f ps on %s" [get_full_name $pin] $slew [get_full_name [get_nets -of_objects $pin]]]
     }
+  }
+  foreach lane {0 1 2 3} {
+    lassign [lane_input_deviation $lane] mean earliest deviation
+    puts [format "ECO trial: rx_clk%d input registers %.1f ps before the mean arrival" $lane $deviation]
   }
   puts [format "ECO trial: setup slack %.1f ps, hold slack %.1f ps, %d clock pins over %.0f ps, %d pins over their maximum transition, %d cells" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
