@@ -21,8 +21,8 @@ bench:
 # measurements on the final netlist and extracted parasitics. Both always run.
 signoff: final
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
-	$(MAKE) measure MEASURE_SPEF=$(FLOW_RESULTS)/6_final.spef MEASURE_OUT=build/measure || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/full || status=1; \
+	$(MAKE) -k measure MEASURE_SPEF=$(FLOW_RESULTS)/6_final.spef MEASURE_OUT=build/measure || status=1; \
 	exit $$status
 
 # Continuous integration
