@@ -85,12 +85,14 @@ proc delay_lane_input_branches {block target_ps max_stages} {
     set x [expr {$x_sum / [llength $branch_inputs]}]
     set y [expr {$y_sum / [llength $branch_inputs]}]
 
+    # Stages that an earlier step added keep their names; new ones follow
+    set index 0
     for {set stage 0} {$stage < $max_stages && $deviation > $target_ps} {incr stage} {
       set feed [[lindex $branch_inputs 0] getNet]
-      set name rx_clk${lane}_input_delay_$stage
-      if {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
-        error "Lane input delay: $name exists already"
+      while {[$block findInst rx_clk${lane}_input_delay_$index] ne "NULL" || [$block findNet rx_clk${lane}_input_delay_${index}_net] ne "NULL"} {
+        incr index
       }
+      set name rx_clk${lane}_input_delay_$index
       set inst [odb::dbInst_create $block $master $name]
       set net [odb::dbNet_create $block ${name}_net]
       $net setSigType CLOCK
