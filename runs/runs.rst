@@ -106,6 +106,17 @@ standard cells and taps, without the 3,933 um2 of macros.
      - 0 after 21 passes
      - 51,866
      - 7,693 with taps
+   * - 9
+     - ``99669dd`` (ECO scripts of ``2c74746``)
+     - detailed routing, one short left from the 22nd pass on; no ECO stage,
+       finish or sign-off in its session
+     - +1.45 at global routing
+     - 0
+     - repaired at global routing, 5,008 + 973 hold buffers
+     - none (28% of resources)
+     - 1 after 40 passes
+     - 51,380 after the tree
+     - not read
 
 Records
 -------
@@ -122,3 +133,6 @@ Records
 * ``run7_clean_rebuild.rst``: the rebuild with the pins on the tracks
 * ``run8_first_route.rst``: the first routed and streamed layout, its
   sign-off run, the scan reorder fault and the ECO stage's extraction fault
+* ``run9_eco_clocks.rst``: the rebuild with the fixed scan reorder, the
+  short that kept detailed routing going, the ECO stage's clock steps and
+  their trial at the clock tree stage
