@@ -68,3 +68,10 @@ export PRE_CTS_TCL = $(XCDR_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(XCDR_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
+
+# Routing
+# In run 9 one M2 short between two nets of a write side stayed from the 22nd
+# pass to past the 42nd, and the router runs to its 64th pass while any
+# violation is left (passes of 1 to 15 minutes there). Stop at the 30th; the
+# ECO stage reroutes the nets of whatever the router leaves.
+export DETAILED_ROUTE_END_ITERATION = 30

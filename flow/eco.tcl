@@ -199,7 +199,8 @@ proc changed_neighbour_nets {block changed_insts margin} {
   }
   return [dict values $nets]
 }
-set drt_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+set drt_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 if {[catch {detailed_route {*}$drt_args} err]} {
   puts "ECO: detailed routing stopped ($err); routing the changed cells' neighbours again"
   set changed {}
