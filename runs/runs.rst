@@ -117,6 +117,17 @@ standard cells and taps, without the 3,933 um2 of macros.
      - 1 after 40 passes
      - 51,380 after the tree
      - not read
+   * - 10
+     - ``a49cd5c``
+     - global routing, with the lanes' input branches delayed and slow clock
+       leaves split ahead of hold repair
+     - +2.67 at global routing
+     - 0
+     - repaired at global routing, 3,389 + 359 hold buffers
+     - none (28% of resources)
+     - not routed
+     - 50,259 after global routing
+     - 7,587 with taps
 
 Records
 -------
@@ -136,3 +147,6 @@ Records
 * ``run9_eco_clocks.rst``: the rebuild with the fixed scan reorder, the
   short that kept detailed routing going, the ECO stage's clock steps and
   their trial at the clock tree stage
+* ``run10_tree_stage.rst``: the clock tree stage with the lanes' input
+  branches delayed and slow leaves split before hold repair, to global
+  routing
