@@ -5,11 +5,9 @@ Commit ``99669dd`` was run with ``make final NUM_CORES=8`` from the placement
 that runs 7 and 8 also used (its inputs are unchanged since ``7e23d32``; the
 placed database's content was kept and only its dates were renewed). The
 clock tree stage ran again with the fixed scan reorder and the 280 ps data
-slew limit. The ECO stage ran from ``2c74746``, whose ECO scripts
-(``flow/eco.tcl``, ``flow/clock_leaves.tcl``, ``flow/lane_input_delay.tcl``)
-were committed while detailed routing ran; the stages before it are the same
-in both commits. The clock tree change of ``03fdd52`` came after the tree
-stage had run and is not in this layout.
+slew limit. The ECO stage's scripts changed while the run routed (up to
+``a49cd5c``), but the run did not reach that stage. The clock tree change of
+``03fdd52`` came after the tree stage had run and is not in this layout.
 
 .. list-table::
    :header-rows: 1
@@ -24,8 +22,8 @@ stage had run and is not in this layout.
      - no overflow (28.4% of resources used), 145 buffers from design repair
        in 88 nets and 973 hold buffers; worst setup slack +1.45 ps
    * - detailed routing
-     - one violation left after the 22nd pass, still running at the 42nd
-       pass when this record was written (see below)
+     - one violation left from the 22nd pass on, still one after 46 passes
+       when this record was last written (see below)
    * - ECO stage
      - not reached
    * - finish
@@ -53,7 +51,7 @@ The violation count fell much as in run 8, but one short stayed:
           28,453 7,624  7,029  2,059  1,269  929  758  667  500  438
    pass  10     11     12     13     14     15   16   17   18   19
           334    261    194    163    118    85   68   68   68   20
-   pass  20     21     22 to 39
+   pass  20     21     22 to 45
           7      7      1 in each
 
 The short lies on M2 at (139.17, 150.03) um, 0.08 by 0.02 um, between

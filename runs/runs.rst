@@ -107,7 +107,7 @@ standard cells and taps, without the 3,933 um2 of macros.
      - 51,866
      - 7,693 with taps
    * - 9
-     - ``99669dd`` (ECO scripts of ``2c74746``)
+     - ``99669dd``
      - detailed routing, one short left from the 22nd pass on; no ECO stage,
        finish or sign-off in its session
      - +1.45 at global routing
