@@ -15,9 +15,18 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# Restore the notch's placement blockage
+# Drop the channel's density cap, which only steers the global placer
 source $::env(XCDR_OUTLINE)
 set dbu [$block getDbUnitsPerMicron]
+foreach blockage [$block getBlockages] {
+  set density [$blockage getMaxDensity]
+  if {$density > 0.0 && $density < 100.0} {
+    odb::dbBlockage_destroy $blockage
+    puts "Outline: channel density cap removed after global placement"
+  }
+}
+
+# Restore the notch's placement blockage
 set notch [expr {round($notch_side * $dbu)}]
 odb::dbBlockage_create $block 0 0 $notch $notch
 puts "Outline: notch blockage restored"

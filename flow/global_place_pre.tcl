@@ -20,3 +20,22 @@ if {$removed != 1} {
   error "Outline: found $removed notch blockages, expected one"
 }
 puts "Outline: notch blockage held back for global placement"
+
+# Cap the cell density of the channel between the register file columns for
+# global placement, when XCDR_CHANNEL_DENSITY (percent) is given. Both
+# columns' pins face the channel, and the placer filled it to 90% and more,
+# with about three times the design's mean pin count per 5 um bin; the
+# detailed router spent its last passes there.
+if {[info exists ::env(XCDR_CHANNEL_DENSITY)] && $::env(XCDR_CHANNEL_DENSITY) ne ""} {
+  lassign [dict get $macro_size fakeregfile_128x64] file_width file_height
+  set channel_x0 [expr {$notch_side + $register_file_corridor + $file_width}]
+  set channel_x1 [expr {$channel_x0 + $register_file_channel}]
+  set channel_y0 [expr {$notch_side + $macro_halo}]
+  set channel_y1 [expr {$channel_y0 + 2 * $file_height}]
+  set channel_blockage [odb::dbBlockage_create $block \
+    [expr {round($channel_x0 * $dbu)}] [expr {round($channel_y0 * $dbu)}] \
+    [expr {round($channel_x1 * $dbu)}] [expr {round($channel_y1 * $dbu)}]]
+  $channel_blockage setMaxDensity $::env(XCDR_CHANNEL_DENSITY)
+  puts [format "Outline: channel %.2f %.2f %.2f %.2f held to %s%% density for global placement" \
+    $channel_x0 $channel_y0 $channel_x1 $channel_y1 $::env(XCDR_CHANNEL_DENSITY)]
+}
