@@ -4,11 +4,11 @@ Run 12: density cap on the register file channel, to global routing
 Run 11's detailed router spent its passes from the 8th on in a few tiles of
 the channel between the register file columns. A count of cells and connected
 pins in 5 um bins on run 10's global-routed database
-(``scripts/region_density.tcl``, a report that judges nothing) put the 26
-bins with the most pins
-all in that channel or the corridor beside the west column: 600 to 820 pins
-per bin at 82% to 99% cell area, against a mean of 260 pins for an occupied
-bin. Both columns' pins face the channel, which holds the write sides, flag
+(``scripts/region_density.tcl``, a report that judges nothing) put 23 of the
+26 bins with the most pins in that channel or the corridor beside the west
+column, with 599 to 821 pins per bin at 72% to 99% cell area, and the other
+three east of the east column (623 to 680 pins at 69% to 73%), against a mean
+of 260 pins for an occupied bin. Both columns' pins face the channel, which holds the write sides, flag
 flops and read side of all four buffers.
 
 ``flow/global_place_pre.tcl`` now puts a partial placement blockage over the
