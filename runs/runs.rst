@@ -129,6 +129,31 @@ standard cells and taps, without the 3,933 um2 of macros.
      - 50,259 after global routing
      - 7,587 with taps
 
+   * - 11
+     - ``1dfe5e6`` from run 10's global routing
+     - detailed routing stopped at its 30th pass with 2 violations; finished
+       without the ECO stage (which did not end in the session), streamed,
+       extracted; whole sign-off run
+     - -20.6 after extraction (mapper buffer output register); -29.7 in
+       shift mode
+     - -0.28
+     - -2.4 at the fast corner (4 endpoints)
+     - none (28% of resources)
+     - 2 after 30 passes (5 h 10 min)
+     - 50,259 final
+     - 7,587 with taps
+   * - 12
+     - ``7268532`` with the channel's density capped at 65% for global
+       placement
+     - global routing
+     - +1.92 at global routing
+     - 0
+     - repaired at global routing, 3,347 + 1,063 hold buffers
+     - none (28% of resources)
+     - not routed
+     - about 50,850 after global routing
+     - 7,628 with taps
+
 Records
 -------
 
@@ -150,3 +175,8 @@ Records
 * ``run10_tree_stage.rst``: the clock tree stage with the lanes' input
   branches delayed and slow leaves split before hold repair, to global
   routing
+* ``run11_route.rst``: detailed routing of run 10, the passes that the
+  channel between the register file columns took, and the sign-off run
+  before the ECO stage
+* ``run12_channel.rst``: a density cap on that channel during global
+  placement, to global routing
