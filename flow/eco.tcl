@@ -173,55 +173,77 @@ puts "ECO: $rerouted nets to route again"
 global_route -end_incremental
 
 # Route the changed nets. The router can stop on a pin without an access
-# point (DRT-1231) on a net that the repair did not touch, beside a new or
-# moved cell: drop the wires of every net on the cells next to those once,
-# and route again.
-proc changed_neighbour_nets {block changed_insts margin} {
+# point (DRT-1231), on a net that the repair did not touch, next to a new or
+# moved cell. Then drop the wires of every net on that pin's cell and on the
+# cells within 1 um of it, and route again, up to four times. Cells named in
+# XCDR_ECO_DROP_INSTS (space-separated, from an earlier run's DRT-1231) are
+# treated so before the first attempt.
+proc cell_neighbour_nets {block inst margin} {
   set nets [dict create]
-  set boxes {}
-  foreach inst $changed_insts {
-    set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-  }
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    foreach b $boxes {
-      lassign $b x0 y0 x1 y1
-      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set nets [$net getName] $net
-      }
-      break
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  foreach other [$block getInsts] {
+    set b [$other getBBox]
+    if {[$b xMax] < $x0 || [$b xMin] > $x1 || [$b yMax] < $y0 || [$b yMin] > $y1} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set nets [$net getName] $net
     }
   }
   return [dict values $nets]
 }
-set drt_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
-if {[catch {detailed_route {*}$drt_args} err]} {
-  puts "ECO: detailed routing stopped ($err); routing the changed cells' neighbours again"
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-      lappend changed $inst
-    }
+proc find_inst_by_name {block name} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $name]]
   }
+  return $inst
+}
+proc drop_cell_neighbourhoods {block names} {
+  set margin [$block getDbUnitsPerMicron]
   global_route -start_incremental
   set dropped 0
-  foreach net [changed_neighbour_nets $block $changed [expr {2 * [$block getDbUnitsPerMicron]}]] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr dropped
+  foreach name $names {
+    set inst [find_inst_by_name $block $name]
+    if {$inst eq "NULL"} {
+      error "ECO: cell $name of an inaccessible pin is not in the database"
+    }
+    foreach net [cell_neighbour_nets $block $inst $margin] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr dropped
+      }
     }
   }
-  puts "ECO: $dropped neighbour nets to route again"
   global_route -end_incremental
-  detailed_route {*}$drt_args
+  puts "ECO: wires of $dropped nets around [llength $names] cells dropped"
+}
+if {[info exists ::env(XCDR_ECO_DROP_INSTS)] && [string trim $::env(XCDR_ECO_DROP_INSTS)] ne ""} {
+  drop_cell_neighbourhoods $block $::env(XCDR_ECO_DROP_INSTS)
+}
+set drt_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+set attempt 0
+while 1 {
+  incr attempt
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$drt_args} err]
+  set routed_log [utl::teeStringEnd]
+  if {!$failed} break
+  set cells {}
+  foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $routed_log] {
+    lappend cells [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  }
+  if {![llength $cells] || $attempt >= 5} {
+    error "ECO: detailed routing stopped on attempt $attempt ($err)"
+  }
+  puts "ECO: detailed routing attempt $attempt stopped on pins without access point of [join $cells { }]"
+  drop_cell_neighbourhoods $block $cells
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
