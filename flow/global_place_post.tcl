@@ -15,14 +15,14 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# Drop the channel's density cap, which only steers the global placer
+# Drop the density caps, which only steer the global placer
 source $::env(XCDR_OUTLINE)
 set dbu [$block getDbUnitsPerMicron]
 foreach blockage [$block getBlockages] {
   set density [$blockage getMaxDensity]
   if {$density > 0.0 && $density < 100.0} {
     odb::dbBlockage_destroy $blockage
-    puts "Outline: channel density cap removed after global placement"
+    puts "Outline: density cap removed after global placement"
   }
 }
 

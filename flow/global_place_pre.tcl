@@ -39,3 +39,19 @@ if {[info exists ::env(XCDR_CHANNEL_DENSITY)] && $::env(XCDR_CHANNEL_DENSITY) ne
   puts [format "Outline: channel %.2f %.2f %.2f %.2f held to %s%% density for global placement" \
     $channel_x0 $channel_y0 $channel_x1 $channel_y1 $::env(XCDR_CHANNEL_DENSITY)]
 }
+
+# Cap the rows east of the east register file column as well, when
+# XCDR_EAST_DENSITY (percent) is given. With the channel alone capped, the
+# placer moved the densest bins there, where the rows are about 14 um wide.
+if {[info exists ::env(XCDR_EAST_DENSITY)] && $::env(XCDR_EAST_DENSITY) ne ""} {
+  lassign [dict get $macro_size fakeregfile_128x64] file_width file_height
+  set east_x0 [expr {$notch_side + $register_file_corridor + 2 * $file_width + $register_file_channel + $macro_halo}]
+  set east_y0 [expr {$notch_side + $macro_halo}]
+  set east_y1 [expr {$east_y0 + 2 * $file_height}]
+  set east_blockage [odb::dbBlockage_create $block \
+    [expr {round($east_x0 * $dbu)}] [expr {round($east_y0 * $dbu)}] \
+    [expr {round($core_high * $dbu)}] [expr {round($east_y1 * $dbu)}]]
+  $east_blockage setMaxDensity $::env(XCDR_EAST_DENSITY)
+  puts [format "Outline: rows east of the east column %.2f %.2f %.2f %.2f held to %s%% density for global placement" \
+    $east_x0 $east_y0 $core_high $east_y1 $::env(XCDR_EAST_DENSITY)]
+}
