@@ -201,6 +201,9 @@ proc find_inst_by_name {block name} {
   if {$inst eq "NULL"} {
     set inst [$block findInst [string map {\\ {}} $name]]
   }
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]]
+  }
   return $inst
 }
 proc drop_cell_neighbourhoods {block names} {
@@ -224,7 +227,7 @@ proc drop_cell_neighbourhoods {block names} {
   puts "ECO: wires of $dropped nets around [llength $names] cells dropped"
 }
 if {[info exists ::env(XCDR_ECO_DROP_INSTS)] && [string trim $::env(XCDR_ECO_DROP_INSTS)] ne ""} {
-  drop_cell_neighbourhoods $block $::env(XCDR_ECO_DROP_INSTS)
+  drop_cell_neighbourhoods $block [regexp -all -inline {\S+} $::env(XCDR_ECO_DROP_INSTS)]
 }
 set drt_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
