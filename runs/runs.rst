@@ -153,6 +153,17 @@ standard cells and taps, without the 3,933 um2 of macros.
      - not routed
      - about 50,850 after global routing
      - 7,628 with taps
+   * - 13
+     - ``5a10908`` with the channel capped at 72% and the rows east of the
+       east column at 60% for global placement
+     - global routing
+     - -15.6 at global routing, after hold repair
+     - not read
+     - -2.0 at global routing; 3,289 + 847 hold buffers
+     - none (28% of resources)
+     - not routed
+     - 54,318 instances with taps after global routing
+     - 7,621 with taps
 
 Records
 -------
@@ -180,3 +191,5 @@ Records
   before the ECO stage
 * ``run12_channel.rst``: a density cap on that channel during global
   placement, to global routing
+* ``run13_east.rst``: a milder cap on the channel with the rows east of the
+  east column capped too, to global routing
