@@ -151,17 +151,45 @@ if {[info exists ::env(XCDR_ECO_TRIAL)] && $::env(XCDR_ECO_TRIAL)} {
   exit 0
 }
 
-# Drop the wires of every net whose pins changed or moved
+# Drop the wires of every net whose pins changed or moved, and list them
 set after [net_pins $block]
 set rerouted 0
+set rerouted_report [open $::env(REPORTS_DIR)/5_4_eco_rerouted.txt w]
+puts $rerouted_report "# Nets whose pins changed or moved in the ECO stage"
 dict for {name places} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $places} continue
+  puts $rerouted_report $name
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
   incr rerouted
 }
+close $rerouted_report
+
+# On run 11's routed database the router stopped twice on a scan flop's
+# scan enable pin without an access point (DRT-1231), on nets that the repair
+# had not changed and away from any new cell: it had ripped up part of a
+# routed scan enable net and could not reach the pin again. Route the scan
+# enable nets afresh instead.
+set scan_enable_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm SE]
+  if {$iterm eq "NULL"} continue
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  dict set scan_enable_nets [$net getName] $net
+}
+set dropped_scan_enable 0
+dict for {name net} $scan_enable_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr dropped_scan_enable
+  }
+}
+puts "ECO: wires of $dropped_scan_enable scan enable nets dropped, of [dict size $scan_enable_nets]"
 foreach net $drc_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -173,11 +201,10 @@ puts "ECO: $rerouted nets to route again"
 global_route -end_incremental
 
 # Route the changed nets. The router can stop on a pin without an access
-# point (DRT-1231), on a net that the repair did not touch, next to a new or
-# moved cell. Then drop the wires of every net on that pin's cell and on the
-# cells within 1 um of it, and route again, up to four times. Cells named in
-# XCDR_ECO_DROP_INSTS (space-separated, from an earlier run's DRT-1231) are
-# treated so before the first attempt.
+# point (DRT-1231), on a net that the repair did not touch. The cells of such
+# pins are listed, and the next attempt, which make starts, drops the wires of
+# every net on those cells and on the cells within 1 um of them before it
+# routes. XCDR_ECO_DROP_INSTS names them (separated by white space).
 proc cell_neighbour_nets {block inst margin} {
   set nets [dict create]
   set box [$inst getBBox]
@@ -231,22 +258,29 @@ if {[info exists ::env(XCDR_ECO_DROP_INSTS)] && [string trim $::env(XCDR_ECO_DRO
 }
 set drt_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
-set attempt 0
-while 1 {
-  incr attempt
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$drt_args} err]
-  set routed_log [utl::teeStringEnd]
-  if {!$failed} break
+utl::teeStringBegin
+set failed [catch {detailed_route {*}$drt_args} err]
+set routed_log [utl::teeStringEnd]
+if {$failed} {
+  # A second detailed_route in the same session after a failed one seemed to
+  # route from scratch (on run 11, 28,784 violations after its first pass,
+  # near a whole routing's 28,109, against 5,087 in the first attempt), so
+  # the stage ends here and make runs it again from the routed database,
+  # with the cells added to the list
   set cells {}
   foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $routed_log] {
     lappend cells [string range $pin 0 [expr {[string last / $pin] - 1}]]
   }
-  if {![llength $cells] || $attempt >= 5} {
-    error "ECO: detailed routing stopped on attempt $attempt ($err)"
+  if {![llength $cells]} {
+    error "ECO: detailed routing stopped ($err)"
   }
-  puts "ECO: detailed routing attempt $attempt stopped on pins without access point of [join $cells { }]"
-  drop_cell_neighbourhoods $block $cells
+  set no_access [open $::env(REPORTS_DIR)/5_4_eco_no_access.txt a]
+  foreach cell $cells {
+    puts $no_access $cell
+  }
+  close $no_access
+  puts "ECO: detailed routing stopped on pins without access point of [join $cells { }]; listed for the next attempt"
+  exit 3
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 filler_placement $::env(FILL_CELLS)

@@ -29,10 +29,28 @@ route:
 
 # Repair the last violations on the routed database, once for each routing.
 # Extraction rewrites the routed wires, so it runs in a session of its own.
+# When the router stops on pins without an access point, the stage lists
+# their cells and ends; it then runs again, up to four attempts in all, and
+# drops the wires around the listed cells before it routes.
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/xcdr/base
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/xcdr/base
+ECO_NO_ACCESS = $(FLOW_REPORTS)/5_4_eco_no_access.txt
+
 eco: route
 	@if [ ! -f $(FLOW_RESULTS)/5_route_eco.done ] || [ $(FLOW_RESULTS)/5_route.odb -nt $(FLOW_RESULTS)/5_route_eco.done ]; then \
 	  $(FLOW_MAKE) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run || exit 1; \
-	  $(FLOW_MAKE) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run || exit 1; \
+	  rm -f $(ECO_NO_ACCESS); \
+	  touch $(ECO_NO_ACCESS); \
+	  attempt=1; listed=0; \
+	  until XCDR_ECO_DROP_INSTS="$${XCDR_ECO_DROP_INSTS:-} $$(cat $(ECO_NO_ACCESS))" \
+	    $(FLOW_MAKE) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run; do \
+	    cp $(FLOW_LOGS)/5_4_eco.log $(FLOW_LOGS)/5_4_eco_attempt$$attempt.log; \
+	    now=$$(wc -l < $(ECO_NO_ACCESS)); \
+	    if [ $$attempt -ge 4 ] || [ $$now -le $$listed ]; then exit 1; fi; \
+	    listed=$$now; \
+	    attempt=$$((attempt + 1)); \
+	    echo "ECO: attempt $$attempt"; \
+	  done; \
 	  touch $(FLOW_RESULTS)/5_route_eco.done; \
 	fi
 
