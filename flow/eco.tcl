@@ -107,6 +107,10 @@ puts "ECO: [llength $split] clock buffers added"
 if {$slew_violations} {
   repair_design_helper
 }
+# Hold on the extracted wires reads as sign-off does (-2.4 ps both on run
+# 11), so the flow's 10 ps margin would only add buffers (399 on run 11) and
+# wires for the router to place in a routed layout: keep 2 ps here
+set ::env(HOLD_SLACK_MARGIN) 2
 repair_timing_helper -hold
 repair_timing_helper -setup
 source [file join $::env(XCDR_FLOW) slvt_cap.tcl]
@@ -167,29 +171,6 @@ dict for {name places} $after {
 }
 close $rerouted_report
 
-# On run 11's routed database the router stopped twice on a scan flop's
-# scan enable pin without an access point (DRT-1231), on nets that the repair
-# had not changed and away from any new cell: it had ripped up part of a
-# routed scan enable net and could not reach the pin again. Route the scan
-# enable nets afresh instead.
-set scan_enable_nets [dict create]
-foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} continue
-  set iterm [$inst findITerm SE]
-  if {$iterm eq "NULL"} continue
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [$net isSpecial]} continue
-  dict set scan_enable_nets [$net getName] $net
-}
-set dropped_scan_enable 0
-dict for {name net} $scan_enable_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr dropped_scan_enable
-  }
-}
-puts "ECO: wires of $dropped_scan_enable scan enable nets dropped, of [dict size $scan_enable_nets]"
 foreach net $drc_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
