@@ -1,0 +1,72 @@
+Run 11's ECO stage: pins without access point
+==============================================
+
+The ECO stage (``flow/eco.tcl``, ``make eco``) reads the routed database of
+run 11 with its extracted wires, repairs clock slew, data slew, hold and
+setup, legalizes only the new and resized cells and routes the nets whose
+pins changed. On run 11 it read a worst setup slack of -20.6 ps and a worst
+hold slack of -2.4 ps (the same figures as the sign-off run on the layout
+without the stage), 235 clock pins over 60 ps and 570 pins over their
+maximum transition at the slow corner, and one lane whose input registers lay
+more than 110 ps before the lane's mean arrival.
+
+Each attempt below ran the stage from run 11's routed database, which no
+failed attempt changes. The repair before routing is the same in attempts 1
+to 3; attempt 4 keeps less hold margin. Its router stopped each time on DRT-1231, a pin without an access
+point, on a net that the repair had not changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Flow commit, threads
+     - Repair and nets routed again
+     - Router
+   * - 1
+     - ``1dfe5e6``, 8
+     - 1 lane delay buffer, 24 clock leaf splits, 45 slew buffers, 399 hold
+       buffers (10 ps margin, 283 endpoints), setup sizing; 932 nets
+     - first pass stopped at about 85% with DRT-1231 on the scan enable pin
+       of ``u_lane_merge/partial_block[0][63]``; the stage's fallback then
+       dropped the wires of 21,800 nets (every net on a cell within 2 um of
+       a changed cell) and was stopped at the end of that session
+   * - 2
+     - ``0da8d82``, 8
+     - as attempt 1, and the wires of the 82 nets on and within 1 um of
+       that cell dropped beforehand
+     - 5,087 violations after the first pass (21 min), 1,150 after the
+       second (21 min); the third stopped with DRT-1231 on the scan enable
+       pin of ``u_map_buffer/g_write_entry[1].held_block[73]``. A second
+       routing in the same session, with 70 more nets dropped, read 28,784
+       violations after its first pass (28 min), near a whole routing's
+       28,109, and was stopped
+   * - 3
+     - ``5c4832d``, 8
+     - as attempt 1, with the wires of all 322 scan enable nets (9,931 pins)
+       and of 142 nets around both cells dropped, in a new session
+     - 10,407 violations after the first pass, 1,734 after the second; the
+       third stopped with DRT-1231 on the data pin of
+       ``g_lane[1].u_lane_rx/marker_pending``
+
+   * - 4
+     - ``9d493aa``, 12
+     - as attempt 1 but hold repaired to a 2 ps margin (101 endpoints, 137
+       buffers); scan enable nets kept; the wires of 232 nets on and around
+       the three cells dropped beforehand; 420 nets routed again
+     - 4,842 violations after the first pass (16 min), 1,057 after the
+       second (16 min), 909, 420, 257, 243, 231, 197 and 197 after the third to
+       ninth (3 to 5 min each); still routing when this record was written,
+       its remaining violations mostly end-of-line keep-out, shorts and
+       spacing on M2 to M4
+
+A diagnostic session (the stage's repair on a copy, stopped before any wire
+changed) found that neither of the first two cells had a pin on any of the
+930 changed nets. The second had three new hold buffers within 1 um; the
+first had no new or resized cell within 1 um. So the router lost the pin
+while it ripped up part of a routed net near other new wiring, not at a pin
+that the repair had touched, and dropping the scan enable nets did not stop
+it.
+
+The stage now lists the cells of such pins and ends, and make runs it again
+in a new session, up to four attempts, with the wires on and around every
+listed cell dropped before routing.
