@@ -189,6 +189,8 @@ Records
 * ``run11_route.rst``: detailed routing of run 10, the passes that the
   channel between the register file columns took, and the sign-off run
   before the ECO stage
+* ``run11_eco.rst``: the ECO stage's attempts on run 11's routed database
+  and the pins without access point that stopped its router
 * ``run12_channel.rst``: a density cap on that channel during global
   placement, to global routing
 * ``run13_east.rst``: a milder cap on the channel with the rows east of the
