@@ -54,10 +54,12 @@ point, on a net that the repair had not changed.
        buffers); scan enable nets kept; the wires of 232 nets on and around
        the three cells dropped beforehand; 420 nets routed again
      - 4,842 violations after the first pass (16 min), 1,057 after the
-       second (16 min), 909, 420, 257, 243, 231, 197 and 197 after the third to
-       ninth (3 to 5 min each); still routing when this record was written,
-       its remaining violations mostly end-of-line keep-out, shorts and
-       spacing on M2 to M4
+       second (16 min), then 909, 420, 257, 243, 231, 197, 197, 192, 179,
+       141 and 64 after the third to thirteenth (3 to 6 min each), 21 after
+       the 17th and 5 after the 22nd to 24th (2 M3 spacing, 3 M4
+       end-of-line keep-out); still routing its 25th pass, with the flow's
+       limit at 30, when this record was written. No pin lost its access
+       point in this attempt so far.
 
 A diagnostic session (the stage's repair on a copy, stopped before any wire
 changed) found that neither of the first two cells had a pin on any of the
