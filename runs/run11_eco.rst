@@ -56,10 +56,15 @@ point, on a net that the repair had not changed.
      - 4,842 violations after the first pass (16 min), 1,057 after the
        second (16 min), then 909, 420, 257, 243, 231, 197, 197, 192, 179,
        141 and 64 after the third to thirteenth (3 to 6 min each), 21 after
-       the 17th and 5 after the 22nd to 24th (2 M3 spacing, 3 M4
-       end-of-line keep-out); still routing its 25th pass, with the flow's
-       limit at 30, when this record was written. No pin lost its access
-       point in this attempt so far.
+       the 17th, 5 after the 22nd to 26th and none after the 27th (2 h 30
+       min from the start of the stage). No pin lost its access point.
+       Antenna check: no violation; 60,821 fill cells; database written.
+       The stage's own report on wires extracted in the same session then
+       read a worst setup slack of -95.8 ps and hold slack of -17.1 ps,
+       no clock pin over 60 ps and 53 pins over their maximum transition:
+       timing far worse than before the stage, and not yet explained or
+       judged by sign-off. The finish stage and a whole sign-off run had
+       just started on it when this record was written.
 
 A diagnostic session (the stage's repair on a copy, stopped before any wire
 changed) found that neither of the first two cells had a pin on any of the
