@@ -118,7 +118,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # Repair with SLVT allowed, then hold its share under the cap
-unset_dont_use $::env(XCDR_SLVT_CELLS)
+source [file join $::env(XCDR_FLOW) dont_use.tcl]
+allow_slvt_cells
 repair_timing_helper
 source [file join $::env(XCDR_FLOW) slvt_cap.tcl]
 detailed_placement

@@ -87,6 +87,55 @@ proc net_pins {block} {
   return $pins
 }
 
+# Copy a SPEF file without the named nets' sections; returns how many
+# sections were left out. Names are compared without escapes.
+proc write_spef_without {source target names} {
+  set drop [dict create]
+  foreach name $names {
+    dict set drop [string map {\\ {}} $name] 1
+  }
+  set in [open $source]
+  set out [open $target w]
+  set index [dict create]
+  set section ""
+  set skipping 0
+  set open_net 0
+  set left_out 0
+  while {[gets $in line] >= 0} {
+    if {[string equal -length 4 $line "*END"]} {
+      set open_net 0
+    }
+    if {$skipping} {
+      if {!$open_net} {
+        set skipping 0
+      }
+      continue
+    }
+    if {[regexp {^\*([A-Z_]+)} $line - keyword]} {
+      set section $keyword
+      if {$keyword eq "D_NET"} {
+        set open_net 1
+        set token [lindex [regexp -all -inline {\S+} $line] 1]
+        set name [expr {[dict exists $index $token] ? [dict get $index $token] : $token}]
+        if {[dict exists $drop [string map {\\ {}} $name]]} {
+          set skipping 1
+          incr left_out
+          continue
+        }
+      }
+    } elseif {$section eq "NAME_MAP" && [regexp {^(\*\d+)\s+(\S+)} $line - key value]} {
+      dict set index $key $value
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {$open_net} {
+    error "ECO: $source ends inside a net's section"
+  }
+  return $left_out
+}
+
 # Repair hold first, then setup, on the extracted wires
 remove_fillers
 set before [net_pins $block]
@@ -96,7 +145,8 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use $::env(XCDR_SLVT_CELLS)
+source [file join $::env(XCDR_FLOW) dont_use.tcl]
+allow_slvt_cells
 # Mend the clock first, so that hold and setup repair see the clock
 # arrivals that the layout will have: delay the lanes' input branches, split
 # the slow clock leaves; then mend data slew
@@ -104,6 +154,34 @@ set lane_delays [delay_lane_input_branches $block $lane_input_target 6]
 puts "ECO: [llength $lane_delays] buffers added in front of the lanes' input branches"
 set split [split_slow_clock_leaves $block $clock_slew_limit]
 puts "ECO: [llength $split] clock buffers added"
+
+# A net whose pins changed loses its extracted values, and repair then reads
+# it by the wire-load model, in effect without wire (warning EST-0027 on run
+# 11's fourth attempt, where the parent nets of the split leaves gained a
+# buffer and its wire; repair read setup and hold met, and the routed layout
+# then missed setup by 95.8 ps and hold by 17.1 ps). So every net is
+# estimated from placement, as the tree stage does, and the extracted values
+# are read again for each net whose pins did not change. Nets that repair
+# changes next are estimated anew.
+set changed_nets {}
+dict for {name places} [net_pins $block] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $places} continue
+  if {[dict exists $before $name]} {
+    lappend changed_nets $name
+  }
+}
+set kept_spef $::env(RESULTS_DIR)/5_4_eco_kept.spef
+set left_out [write_spef_without $spef $kept_spef $changed_nets]
+puts "ECO: [llength $changed_nets] routed nets changed by the clock repair, $left_out of them left out of the extracted values"
+if {$left_out > [llength $changed_nets] || ([llength $changed_nets] && !$left_out)} {
+  error "ECO: the extracted values of the changed nets were not found ($left_out of [llength $changed_nets])"
+}
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $kept_spef
+}
+puts [format "ECO: after the clock repair, setup slack %.1f ps, hold slack %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 if {$slew_violations} {
   repair_design_helper
 }
@@ -114,6 +192,17 @@ set ::env(HOLD_SLACK_MARGIN) 2
 repair_timing_helper -hold
 repair_timing_helper -setup
 source [file join $::env(XCDR_FLOW) slvt_cap.tcl]
+set changed_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+  lappend changed_insts $inst
+}
+set weak [dont_use_instances $changed_insts]
+if {[llength $weak]} {
+  error "ECO: repair placed cells that the don't-use list names: [lrange $weak 0 9]"
+}
+puts "ECO: [llength $changed_insts] cells added or resized, none of a don't-use master"
 
 # Legalize only the new and resized cells: hold every other cell where it
 # was routed for the time of the detailed placement
