@@ -19,7 +19,18 @@ puts [format "ECO: routed worst setup slack %.1f ps, hold slack %.1f ps" $setup_
 
 # Find the nets of the router's remaining violations
 set drc_nets {}
-set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+# The stage runs in passes (XCDR_ECO_PASS, from 1): each pass after the
+# first reads the last pass's routing report, which must exist
+set pass [expr {[info exists ::env(XCDR_ECO_PASS)] ? $::env(XCDR_ECO_PASS) : 1}]
+puts "ECO: pass $pass"
+if {$pass == 1} {
+  set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+} else {
+  set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  if {![file exists $drc_report]} {
+    error "ECO: pass $pass has no routing report of the last pass ($drc_report)"
+  }
+}
 if {[file exists $drc_report]} {
   set report [open $drc_report]
   foreach line [split [read $report] "\n"] {
@@ -70,7 +81,8 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && ![llength $drc_nets] && !$slow_cloc
 }
 
 # Keep the routed database
-file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_before_eco.odb
+file copy -force $::env(RESULTS_DIR)/5_route.odb \
+  $::env(RESULTS_DIR)/[expr {$pass == 1 ? "5_route_before_eco.odb" : "5_route_before_eco_pass$pass.odb"}]
 
 # Note where each net's pins are, to find the nets that the repair touches
 proc net_pins {block} {

@@ -27,32 +27,43 @@ cts:
 route:
 	$(FLOW_MAKE) route
 
-# Repair the last violations on the routed database, once for each routing.
-# Extraction rewrites the routed wires, so it runs in a session of its own.
-# When the router stops on pins without an access point, the stage lists
-# their cells and ends; it then runs again, up to four attempts in all, and
-# drops the wires around the listed cells before it routes.
+# Repair the last violations on the routed database, in two passes for each
+# routing: nets that the first pass changes are repaired on estimates from
+# placement, and the second pass reads them extracted. Extraction rewrites
+# the routed wires, so it runs in a session of its own. When the router stops
+# on pins without an access point, the stage lists their cells and ends; it
+# then runs again, up to four attempts in a pass, and drops the wires around
+# the listed cells before it routes. A pass that finds nothing to repair
+# leaves the database as it is.
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/xcdr/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/xcdr/base
 ECO_NO_ACCESS = $(FLOW_REPORTS)/5_4_eco_no_access.txt
+ECO_PASSES = 1 2
 
 eco: route
-	@if [ ! -f $(FLOW_RESULTS)/5_route_eco.done ] || [ $(FLOW_RESULTS)/5_route.odb -nt $(FLOW_RESULTS)/5_route_eco.done ]; then \
-	  $(FLOW_MAKE) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run || exit 1; \
-	  rm -f $(ECO_NO_ACCESS); \
+	@for pass in $(ECO_PASSES); do \
+	  done_file=$(FLOW_RESULTS)/5_route_eco_pass$$pass.done; \
+	  if [ -f $$done_file ] && [ ! $(FLOW_RESULTS)/5_2_route.odb -nt $$done_file ]; then continue; fi; \
+	  if [ $$pass = 1 ]; then stem=5_4_eco; else stem=5_4_eco_pass$$pass; fi; \
+	  echo "ECO: pass $$pass"; \
+	  $(FLOW_MAKE) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=$${stem}_extract run || exit 1; \
+	  rm -f $(ECO_NO_ACCESS) $(FLOW_REPORTS)/5_4_eco_rerouted.txt; \
 	  touch $(ECO_NO_ACCESS); \
 	  attempt=1; listed=0; \
-	  until XCDR_ECO_DROP_INSTS="$${XCDR_ECO_DROP_INSTS:-} $$(cat $(ECO_NO_ACCESS))" \
-	    $(FLOW_MAKE) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run; do \
-	    cp $(FLOW_LOGS)/5_4_eco.log $(FLOW_LOGS)/5_4_eco_attempt$$attempt.log; \
+	  until XCDR_ECO_PASS=$$pass XCDR_ECO_DROP_INSTS="$${XCDR_ECO_DROP_INSTS:-} $$(cat $(ECO_NO_ACCESS))" \
+	    $(FLOW_MAKE) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$$stem run; do \
+	    cp $(FLOW_LOGS)/$$stem.log $(FLOW_LOGS)/$${stem}_attempt$$attempt.log; \
 	    now=$$(wc -l < $(ECO_NO_ACCESS)); \
 	    if [ $$attempt -ge 4 ] || [ $$now -le $$listed ]; then exit 1; fi; \
 	    listed=$$now; \
 	    attempt=$$((attempt + 1)); \
-	    echo "ECO: attempt $$attempt"; \
+	    echo "ECO: pass $$pass, attempt $$attempt"; \
 	  done; \
-	  touch $(FLOW_RESULTS)/5_route_eco.done; \
-	fi
+	  if [ -f $(FLOW_REPORTS)/5_4_eco_rerouted.txt ]; then \
+	    mv $(FLOW_REPORTS)/5_4_eco_rerouted.txt $(FLOW_REPORTS)/5_4_eco_rerouted_pass$$pass.txt; \
+	  fi; \
+	  touch $$done_file; \
+	done
 
 final: eco
 	$(FLOW_MAKE) finish

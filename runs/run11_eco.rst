@@ -63,8 +63,9 @@ point, on a net that the repair had not changed.
        read a worst setup slack of -95.8 ps and hold slack of -17.1 ps,
        no clock pin over 60 ps and 53 pins over their maximum transition:
        timing far worse than before the stage, and not yet explained or
-       judged by sign-off. The finish stage and a whole sign-off run had
-       just started on it when this record was written.
+       judged by sign-off at that point. The finish stage then ran on it
+       (``6_finish.rpt``: setup -95.83 ps, TNS -265.2 ps, hold -17.17 ps);
+       sign-off was not run on it, for the causes below.
 
 A diagnostic session (the stage's repair on a copy, stopped before any wire
 changed) found that neither of the first two cells had a pin on any of the
@@ -77,3 +78,35 @@ it.
 The stage now lists the cells of such pins and ends, and make runs it again
 in a new session, up to four attempts, with the wires on and around every
 listed cell dropped before routing.
+
+Attempt 4's timing
+------------------
+
+The finish report of attempt 4 and a session that read its database with
+the finish stage's extracted wires (setup -95.83 ps, hold -17.06 ps, the
+same as the report) showed two causes:
+
+* The worst setup path, from ``u_map_buffer/read_pending`` to the enable of
+  mapper FIFO entry 2's clock gate, ended through two long-wire buffers of
+  the stage's slew repair, ``wire10869`` and ``wire10868``, both
+  ``HB1xp67_ASAP7_75t_SL``, at 213 ps and 150 ps of slew. The stage lifted
+  the SLVT pattern (``*_ASAP7_75t_SL``) from the don't-use list so that
+  repair could use SLVT cells, and with it the SLVT copies of the weak cells
+  that the list keeps out for every threshold. The final netlist had 18
+  such buffers, all from the stage.
+* Repair ran on the extracted wires, but a net whose pins the repair changed
+  lost its extracted values and was read by the wire-load model (the log's
+  warning EST-0027). The worst hold path captured at the mapper memory's
+  clock through a leaf split of the clock tree stage, whose parent net had
+  gained two of the stage's split buffers and reached it at 95.7 ps of slew.
+  Hold and setup repair had read both met (+2.1 ps and +0.8 ps).
+
+In the same session, the estimate from placement read -69.4 ps and
+-10.8 ps, and reading the extracted file again restored -95.83 ps and
+-17.06 ps exactly, so a SPEF read after the estimate replaces it net by net.
+
+The stage (commit ``edf8382``) now sets the weak patterns again after it
+lifts the SLVT one, and fails if a new or resized cell has a don't-use
+master. After the clock repair it estimates every net from placement and
+reads over it a copy of the extracted file without the nets whose pins
+changed; nets that repair changes later are estimated anew.
