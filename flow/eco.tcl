@@ -167,6 +167,57 @@ puts "ECO: [llength $lane_delays] buffers added in front of the lanes' input bra
 set split [split_slow_clock_leaves $block $clock_slew_limit]
 puts "ECO: [llength $split] clock buffers added"
 
+# In the first pass on run 11, slew repair left the net that the test_mode
+# port drives as it was: it reached the reset synchronizers' gates at 432 ps
+# at the slow corner, where sign-off allows 320 ps. So an input port whose
+# net reaches a pin over the constraints' maximum transition gets a buffer
+# beside its pin, and slew repair then mends the buffer's net.
+proc buffer_slow_input_ports {block limit_ps} {
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  if {$master eq "NULL"} {
+    error "ECO: no BUFx4_ASAP7_75t_R for the input ports"
+  }
+  set core [$block getCoreArea]
+  set buffers {}
+  foreach port [get_ports *] {
+    if {[get_property $port direction] ne "input"} continue
+    set name [get_full_name $port]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "ECO: port $name is not in the database"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew eq "INF"} continue
+      set worst [expr {max($worst, $slew)}]
+    }
+    if {$worst <= $limit_ps} continue
+    set base [string map {[ _ ] _} $name]
+    set buffer [odb::dbInst_create $block $master ${base}_slew_buffer]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$box xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$box yMin]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set loads [$net getITerms]
+    set buffered_net [odb::dbNet_create $block ${base}_buffered]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $buffered_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered_net
+    puts [format "ECO: input port %s reached %.1f ps; %d loads moved to %s" $name $worst [llength $loads] [$buffer getName]]
+    lappend buffers $buffer
+  }
+  return $buffers
+}
+set port_buffers [buffer_slow_input_ports $block 280.0]
+puts "ECO: [llength $port_buffers] input ports buffered"
+
 # A net whose pins changed loses its extracted values, and repair then reads
 # it by the wire-load model, in effect without wire (warning EST-0027 on run
 # 11's fourth attempt, where the parent nets of the split leaves gained a
@@ -184,7 +235,7 @@ dict for {name places} [net_pins $block] {
 }
 set kept_spef $::env(RESULTS_DIR)/5_4_eco_kept.spef
 set left_out [write_spef_without $spef $kept_spef $changed_nets]
-puts "ECO: [llength $changed_nets] routed nets changed by the clock repair, $left_out of them left out of the extracted values"
+puts "ECO: [llength $changed_nets] routed nets changed by the clock and port repair, $left_out of them left out of the extracted values"
 if {$left_out > [llength $changed_nets] || ([llength $changed_nets] && !$left_out)} {
   error "ECO: the extracted values of the changed nets were not found ($left_out of [llength $changed_nets])"
 }
@@ -192,7 +243,7 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $kept_spef
 }
-puts [format "ECO: after the clock repair, setup slack %.1f ps, hold slack %.1f ps" \
+puts [format "ECO: after the clock and port repair, setup slack %.1f ps, hold slack %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 if {$slew_violations} {
   repair_design_helper
