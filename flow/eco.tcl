@@ -188,8 +188,12 @@ proc buffer_slow_input_ports {block limit_ps} {
     }
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set sta_net [get_nets -quiet [$net getName]]
+    if {![llength $sta_net]} {
+      error "ECO: net [$net getName] of port $name is not found by the timer"
+    }
     set worst 0.0
-    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
+    foreach pin [get_pins -quiet -of_objects $sta_net] {
       set slew [get_property $pin slew_max]
       if {$slew eq "" || $slew eq "INF"} continue
       set worst [expr {max($worst, $slew)}]
