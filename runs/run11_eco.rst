@@ -66,6 +66,22 @@ point, on a net that the repair had not changed.
        judged by sign-off at that point. The finish stage then ran on it
        (``6_finish.rpt``: setup -95.83 ps, TNS -265.2 ps, hold -17.17 ps);
        sign-off was not run on it, for the causes below.
+   * - 5
+     - ``edf8382``, 12
+     - as attempt 4, with the weak SLVT cells kept out and the nets that the
+       clock repair changed (39) estimated from placement, the rest read
+       extracted: after the clock repair -34.5 ps setup and -29.0 ps hold;
+       47 slew buffers, 76 hold buffers (60 endpoints, repair read +2.2 ps),
+       4 cells sized for setup (repair read +5.5 ps); 294 nets routed again
+       and the wires of 231 nets around the three cells of attempts 1 to 3
+       dropped
+     - 4,955 violations after the first pass, 1,089 after the second, none
+       after the 20th (1 h 56 min for the stage). No pin lost its access
+       point; no antenna violation. Own report on the extracted wires:
+       setup +6.0 ps, hold -21.2 ps, no clock pin over 60 ps, 46 pins over
+       their maximum transition. A whole sign-off run on the finished layout
+       (``runs/signoff_run11_eco1.txt``) passed routing and clocks and
+       left hold and data slew open
 
 A diagnostic session (the stage's repair on a copy, stopped before any wire
 changed) found that neither of the first two cells had a pin on any of the
@@ -110,3 +126,29 @@ lifts the SLVT one, and fails if a new or resized cell has a don't-use
 master. After the clock repair it estimates every net from placement and
 reads over it a copy of the extracted file without the nets whose pins
 changed; nets that repair changes later are estimated anew.
+
+Attempt 5 and the second pass
+-----------------------------
+
+Attempt 5 is the stage's first pass on run 11 with those fixes. Its sign-off
+run (``runs/signoff_run11_eco1.txt``, ``signoff run --record -j 8``) passed
+24 items, among them routing (no violation), DRC, LVS, equivalence, clocks
+(clock slew now within 60 ps) and setup in both modes (+5.8 ps). It left
+two open:
+
+* Hold: -21.2 ps at the fast corner on 102 endpoints, the worst from
+  ``u_ebuf_read/read_address[3][6]`` to lane 3's register file read address.
+  Both ends hang from the same parent net of the core_clk tree, the launch
+  through a leaf split of this pass (193.7 ps) and the register file's read
+  clock through the buffer that this pass gave it beside its pin
+  (253.6 ps, reached at 77.7 ps of slew on the parent net). Hold repair had
+  read +2.2 ps with those nets estimated from placement. And -4.3 ps at the
+  slow corner on 14 of lane 2's input port registers.
+* Data slew: 14 pins over 320 ps at the slow corner, the worst six on the
+  net of the ``test_mode`` port (432 ps at the reset synchronizers' gates),
+  which slew repair had left as it was, and eight of lane 0's write side at
+  321 to 323 ps.
+
+So make now runs the stage in two passes for each routing: the second reads
+the first's changes extracted. It also buffers an input port whose net is
+over the maximum transition.
