@@ -78,32 +78,32 @@ Each script was seen failing on a damaged input:
      - the core reset synchronizer's input tied inactive
      - ``X check: 600 errors in 600 core cycles``
 
-Results so far:
+Results on run 11's final layout after both ECO passes (``make -k measure``
+with ``MEASURE_SPEF`` set to the finish stage's extracted parasitics, flow
+commit ``5fd5301``):
 
 .. list-table::
    :header-rows: 1
 
    * - Script
-     - Database
      - Result
    * - clock report
-     - run 6 after the tree
-     - fails: see ``clock_skew``, ``clock_insertion`` and
-       ``lane_input_insertion`` in ``signoff/pending``
+     - fails at the slow corner: core_clk skew 100.6 ps and insertion 418.4
+       ps, lane skew 112.2 to 145.7 ps (insertion 278.5 to 296.4 ps passes),
+       lane input registers 150.7 to 170.1 ps; at the fast corner core_clk
+       passes (74.3 ps, 273.6 ps) and lane skew is 86.9 to 108.2 ps. See
+       ``clock_skew``, ``clock_insertion`` and ``lane_input_insertion`` in
+       ``signoff/pending``
    * - Gray report
-     - run 6 after the tree
-     - passes: spread 72 to 128 ps and latest bit 555 ps at the slow corner,
-       spread 41 to 65 ps at the fast corner
+     - passes: spread 68.9 to 92.9 ps and latest bit 534.6 ps at the slow
+       corner, spread 37.2 to 54.9 ps at the fast corner
    * - SLVT share
-     - run 3 placement
-     - passes, 0%; run 6 after the tree had 4 SLVT cells
+     - passes: 13 of 50,613 cells
    * - utilization
-     - run 3 placement
-     - passes, 53.2%
+     - passes: 55.9% (cells and taps 7,626 um2, macros 3,933 um2, on an L of
+       20,659 um2), 1.9 points over 54% within the 2-point tolerance
    * - scan shift
-     - run 3 placement netlist
-     - passes: 16 chains, 23,995 checks
+     - passes: 16 chains of 397 to 815 flops, 0 errors in 23,995 checks
    * - four-state check
-     - synthesized netlist of ``797f966``
-     - passes: no unknown output in 600 core cycles, ``map_valid`` rises in
-       cycle 10
+     - passes on the synthesized netlist: no unknown control output in 600
+       core cycles, ``map_valid`` rises in cycle 10

@@ -152,3 +152,21 @@ two open:
 So make now runs the stage in two passes for each routing: the second reads
 the first's changes extracted. It also buffers an input port whose net is
 over the maximum transition.
+
+The second pass (commit ``5fd5301``, 12 threads) read the first pass's
+layout extracted: setup +6.0 ps, hold -21.2 ps, no clock pin over 60 ps and
+46 pins over their maximum transition. It buffered ``test_mode`` (432.3 ps
+at its five loads), inserted 4 slew buffers and hold buffers for 153
+endpoints (repair read +1.8 ps), found no setup miss and routed 411 nets
+again: 997 violations after the first pass, none after the ninth (1 h 12
+min for the stage). Its own report on the extracted wires read setup
++3.8 ps and hold -0.6 ps, 9 pins over the constraints' 280 ps maximum
+transition and none over sign-off's 320 ps.
+
+The whole sign-off run on the finished layout
+(``runs/signoff_run11_eco2.txt``) passed 26 items, routing, clocks and data
+slew among them, and failed electrical only on its pending row, which is
+now removed. Hold stays open by 0.6 ps at one endpoint, the mapper memory's
+write data bit 4, through a hold buffer that the second pass added and read
+from placement estimates. The project's measurements on this layout are in
+``runs/measurements.rst``; ``make handoff`` made the hand-off views from it.

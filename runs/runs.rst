@@ -142,6 +142,30 @@ standard cells and taps, without the 3,933 um2 of macros.
      - 2 after 30 passes (5 h 10 min)
      - 50,259 final
      - 7,587 with taps
+   * - 11, ECO pass 1
+     - ``edf8382`` from run 11's routed database
+     - ECO stage (attempt 5, 12 threads): clock and slew repair, 76 hold
+       buffers, 294 nets routed again; finished, streamed, extracted; whole
+       sign-off run
+     - +5.8 after extraction
+     - 0
+     - -21.2 at the fast corner (102 endpoints), -4.3 at the slow corner
+     - none
+     - 0 after 20 passes (1 h 56 min for the stage)
+     - not read
+     - 7,505 (sign-off's cell area)
+   * - 11, ECO pass 2
+     - ``5fd5301`` from the first pass's routed database
+     - ECO stage's second pass (12 threads): ``test_mode`` port buffered, 4
+       slew buffers, hold buffers for 153 endpoints, 411 nets routed again;
+       finished, streamed, extracted; whole sign-off run; hand-off views
+     - +3.8 after extraction
+     - 0
+     - -0.6 at the fast corner (1 endpoint)
+     - none
+     - 0 after 9 passes (1 h 12 min for the stage)
+     - 50,613 final
+     - 7,626 with taps
    * - 12
      - ``7268532`` with the channel's density capped at 65% for global
        placement
@@ -189,8 +213,9 @@ Records
 * ``run11_route.rst``: detailed routing of run 10, the passes that the
   channel between the register file columns took, and the sign-off run
   before the ECO stage
-* ``run11_eco.rst``: the ECO stage's attempts on run 11's routed database
-  and the pins without access point that stopped its router
+* ``run11_eco.rst``: the ECO stage's attempts on run 11's routed database,
+  the pins without access point that stopped its router, the causes of
+  attempt 4's timing and the first pass's sign-off run
 * ``run12_channel.rst``: a density cap on that channel during global
   placement, to global routing
 * ``run13_east.rst``: a milder cap on the channel with the rows east of the
