@@ -170,3 +170,10 @@ now removed. Hold stays open by 0.6 ps at one endpoint, the mapper memory's
 write data bit 4, through a hold buffer that the second pass added and read
 from placement estimates. The project's measurements on this layout are in
 ``runs/measurements.rst``; ``make handoff`` made the hand-off views from it.
+
+A third pass was tried on a copy of the work folder (``make eco
+ECO_PASSES="1 2 3"``, flow files of ``5fd5301``, 12 threads). It read setup
++3.8 ps and hold -0.6 ps, added one hold buffer and routed 2 nets again,
+but its router read 131 violations after each of its first two passes
+(about 10 minutes each), and it was stopped at the end of the session
+without a result. The flow's configuration keeps two passes.
