@@ -34,7 +34,9 @@ route:
 # on pins without an access point, the stage lists their cells and ends; it
 # then runs again, up to four attempts in a pass, and drops the wires around
 # the listed cells before it routes. A pass that finds nothing to repair
-# leaves the database as it is.
+# leaves the database as it is. Last, hold misses that remain are met where
+# a cell on the path can take a slower threshold voltage, which changes no
+# wire (eco_swap.tcl).
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/xcdr/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/xcdr/base
 ECO_NO_ACCESS = $(FLOW_REPORTS)/5_4_eco_no_access.txt
@@ -64,6 +66,16 @@ eco: route
 	  fi; \
 	  touch $$done_file; \
 	done
+	@done_file=$(FLOW_RESULTS)/5_route_eco_swap.done; \
+	redo=0; [ -f $$done_file ] || redo=1; \
+	for pass in $(ECO_PASSES); do \
+	  [ $(FLOW_RESULTS)/5_route_eco_pass$$pass.done -nt $$done_file ] && redo=1; \
+	done; \
+	if [ $$redo = 1 ]; then \
+	  echo "ECO: threshold swaps for hold"; \
+	  $(FLOW_MAKE) RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap run || exit 1; \
+	  touch $$done_file; \
+	fi
 
 final: eco
 	$(FLOW_MAKE) finish
