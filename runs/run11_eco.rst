@@ -177,3 +177,51 @@ ECO_PASSES="1 2 3"``, flow files of ``5fd5301``, 12 threads). It read setup
 but its router read 131 violations after each of its first two passes
 (about 10 minutes each), and it was stopped at the end of the session
 without a result. The flow's configuration keeps two passes.
+
+Threshold swaps
+---------------
+
+The passes cannot mend a fraction of a picosecond without routing again, so
+the stage got a last step (``flow/eco_swap.tcl``, flow commit ``cdbab35``,
+12 threads). It reads the routed database with the last pass's extracted
+wires and, for each endpoint under 2 ps of hold, worst first, swaps a cell of
+the path's data part for its slower threshold twin (SLVT to LVT, LVT to
+RVT). The ASAP7 twins share outline and pins; only the implant layers
+differ, so no wire changes. A swap is kept only where the endpoint's hold
+rises, the worst hold does not fall, setup through the cell keeps 10 ps and
+the worst setup stays at least at the lower of its first value and 2 ps.
+
+On the second pass's layout it read setup +3.76 ps and hold -0.58 ps (the
+flow's timer with sign-off's extracted values of the same layout read
+-0.577 ps, as sign-off did) and made two swaps, listed in the stage's report
+``5_4_eco_swaps.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Swap
+     - Endpoint
+     - Hold before and after (ps)
+   * - ``u_map_buffer/g_write_entry[0].held_block[132]``
+     - ``SDFHx1_ASAP7_75t_L`` to ``_R``
+     - ``u_ram_high`` write data bit 4
+     - -0.58 to +9.89
+   * - ``u_map_buffer/g_write_entry[0].held_block[133]``
+     - ``SDFHx1_ASAP7_75t_L`` to ``_R``
+     - ``u_ram_high`` write data bit 5
+     - +1.99 to +5.84
+
+Setup through both flops keeps over 530 ps. The stage then read setup
++3.76 ps and hold +2.42 ps. The step's first run read the endpoints' slack
+in the wrong unit, so its check of setup through the cell passed whatever
+the figure; the unit was fixed, the database restored from the copy that
+the step keeps, and the step run again with the same two swaps and figures.
+On that restore the step stopped once, as it should, because the restored
+database was dated after the extracted values.
+
+``make final`` then filled, streamed and extracted the layout again (about 12
+minutes). The whole sign-off run on it (``runs/signoff_run11_swap.txt``)
+passed slack and every other item, and failed only on the pending row of
+hold, which was then removed; the run after that ended in SIGNOFF PASS
+(28 checks passed, 28 minutes at ``-j 8``).

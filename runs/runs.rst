@@ -166,6 +166,18 @@ standard cells and taps, without the 3,933 um2 of macros.
      - 0 after 9 passes (1 h 12 min for the stage)
      - 50,613 final
      - 7,626 with taps
+   * - 11, ECO swaps
+     - ``cdbab35`` from the second pass's routed database
+     - ECO stage's threshold swaps: two flops from LVT to RVT, no wire
+       changed; finished, streamed, extracted; whole sign-off run (SIGNOFF
+       PASS); hand-off views
+     - +3.8 after extraction
+     - 0
+     - +2.4 at the fast corner
+     - none
+     - 0 (no net routed again)
+     - 50,613 final
+     - 7,626 with taps
    * - 12
      - ``7268532`` with the channel's density capped at 65% for global
        placement

@@ -8,10 +8,10 @@ xcdr,core_area_um2,29118
 xcdr,die_area_um2,29487.8
 xcdr,excepted_endpoints,7252
 xcdr,exceptions,22
-xcdr,hold_slack_ns,-0.000577
+xcdr,hold_slack_ns,0.002421
 xcdr,max_delays_ns,1.19
 xcdr,period_ns,0.9412
-xcdr,power_mw,57.1671
+xcdr,power_mw,57.167
 xcdr,setup_slack_ns,0.003764
 xcdr,synth_cells,48563
 xcdr,timed_endpoints,41615
