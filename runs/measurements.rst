@@ -78,9 +78,10 @@ Each script was seen failing on a damaged input:
      - the core reset synchronizer's input tied inactive
      - ``X check: 600 errors in 600 core cycles``
 
-Results on run 11's final layout after both ECO passes (``make -k measure``
-with ``MEASURE_SPEF`` set to the finish stage's extracted parasitics, flow
-commit ``5fd5301``):
+Results on run 11's final layout after the whole ECO stage, both passes and
+the threshold swaps (``make -k measure`` with ``MEASURE_SPEF`` set to the
+finish stage's extracted parasitics, flow commit ``cdbab35``; every figure
+equals that of the same layout before the swaps, at ``5fd5301``):
 
 .. list-table::
    :header-rows: 1
