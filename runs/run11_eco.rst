@@ -225,3 +225,10 @@ minutes). The whole sign-off run on it (``runs/signoff_run11_swap.txt``)
 passed slack and every other item, and failed only on the pending row of
 hold, which was then removed; the run after that ended in SIGNOFF PASS
 (28 checks passed, 28 minutes at ``-j 8``).
+
+``make handoff`` afterwards streamed the GDS once more from the same DEF,
+so the file differs from the one that sign-off read. A record-by-record
+comparison of that stream with a further stream of the same DEF differed
+only in the library's and structures' date records (189 of 8,752,634
+records); the shapes were not compared with the signed-off file itself,
+which was overwritten.

@@ -200,6 +200,18 @@ standard cells and taps, without the 3,933 um2 of macros.
      - not routed
      - 54,318 instances with taps after global routing
      - 7,621 with taps
+   * - 14
+     - ``cdbab35`` from a clean checkout; run 11's detailed routing copied in
+     - synthesis to global routing identical to run 11; ECO stage's first
+       pass: three router attempts stopped on DRT-1231, the fourth stopped
+       at the end of the session
+     - -20.6 before the ECO stage (as run 11)
+     - not read
+     - -2.4 before the ECO stage (as run 11)
+     - none (as run 11)
+     - 172 after the fourth attempt's 13th pass
+     - not read
+     - not read
 
 Records
 -------
@@ -232,3 +244,5 @@ Records
   placement, to global routing
 * ``run13_east.rst``: a milder cap on the channel with the rows east of the
   east column capped too, to global routing
+* ``run14_clean_rebuild.rst``: run 11 rebuilt from a clean checkout, through
+  global routing identical, and the ECO stage's router on it
