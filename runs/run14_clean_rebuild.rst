@@ -79,9 +79,10 @@ cell that repair had not touched, three times, each on another cell:
        ``g_lane[1].u_lane_rx/marker_pending``, pin D
    * - 4
      - 231 nets around 3 cells
-     - 5,024, 1,104, 883, 450, 389, 329, 305, 293, 292, 292, 292, 207 and
-       172 violations after its first 13 passes (about 1 h 45 min); still
-       routing when it was stopped at the end of the session
+     - 5,024, 1,104, 883, 450, 389, 329, 305, 293, 292, 292, 292, 207,
+       172, 126, 76, 66 and 66 violations after its first 17 passes; still
+       routing when it was stopped at the end of the session, 2 h 18 min
+       after the attempt began
 
 The three stopped attempts took 30, 45 and 54 minutes, each about 10 of
 them for loading the database and repair.

@@ -209,7 +209,7 @@ standard cells and taps, without the 3,933 um2 of macros.
      - not read
      - -2.4 before the ECO stage (as run 11)
      - none (as run 11)
-     - 172 after the fourth attempt's 13th pass
+     - 66 after the fourth attempt's 17th pass
      - not read
      - not read
 
