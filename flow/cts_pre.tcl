@@ -29,11 +29,13 @@ puts "Clock tree: $gates clock gates sized to [$gate_master getName]"
 # Moved, the skid gate's enable missed by 12 ps after global routing.
 estimate_parasitics -placement
 set enable_slack_floor 250.0
+set gates_in_place {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set enable_slack [get_property [get_pins [$inst getName]/ENA] slack_max]
   if {$enable_slack < $enable_slack_floor} {
     puts [format "Clock tree: %s stays beside its enable logic, enable slack %.1f ps" [$inst getName] $enable_slack]
+    lappend gates_in_place [$inst getName]
     continue
   }
   set x_sum 0
@@ -49,6 +51,20 @@ foreach inst [$block getInsts] {
   if {$count} {
     $inst setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
   }
+}
+
+# Copy the gates of banks that spread over a wide area (clock_gate_split.tcl),
+# when the environment's XCDR_CLOCK_GATE_SPAN gives the widest group in um
+# (XCDR_CLOCK_GATE_MIN_SINKS, default 8, the smallest); unset or 0 leaves
+# the gates as they are
+if {[info exists ::env(XCDR_CLOCK_GATE_SPAN)] && $::env(XCDR_CLOCK_GATE_SPAN) > 0} {
+  source [file join $::env(XCDR_FLOW) clock_gate_split.tcl]
+  set min_sinks 8
+  if {[info exists ::env(XCDR_CLOCK_GATE_MIN_SINKS)]} {
+    set min_sinks $::env(XCDR_CLOCK_GATE_MIN_SINKS)
+  }
+  set gate_copies [split_wide_clock_gates $block $::env(XCDR_CLOCK_GATE_SPAN) $min_sinks $gates_in_place]
+  puts "Clock tree: $gate_copies clock gate copies"
 }
 
 # Buffer each clock port at its pin
