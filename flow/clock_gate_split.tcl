@@ -12,12 +12,18 @@
 #
 # Each such gate is copied: its registers are cut into groups by location
 # until each group spans at most XCDR_CLOCK_GATE_SPAN um (width plus height
-# of the registers' bounding box), and each group after the first gets a
+# of the registers' bounding box; XCDR_CLOCK_GATE_IN_PLACE_SPAN for a gate
+# that stays beside its enable logic), and each group after the first gets a
 # copy of the gate, with the same clock, enable and test enable, at the
 # group's centroid. The first group keeps the gate. A gate that stays beside
 # its enable logic (see cts_pre.tcl) keeps its place and the group nearest to
 # it; any other gate moves to its group's centroid. The copies carry the
-# gate's name with the suffix _copyN. Sign-off's equivalence checks prove
+# gate's name with the suffix _copyN. A gate that stays beside its enable
+# logic has little enable slack, and the larger a copy's tree, the earlier
+# its clock: on run 11's placement, with groups of 140 um, the skid gate's
+# copy of 231 registers missed setup at its enable by 15 ps after the tree
+# stage's repair, while copies of 102 and 129 registers (groups of 90 um)
+# met it. Sign-off's equivalence checks prove
 # clock gates as enables, and copied gates drive the same registers' clocks
 # under the same enable.
 
@@ -111,18 +117,19 @@ proc gate_split_groups {sinks span_dbu min_sinks} {
 }
 
 # Split every wide gate; keep_in_place lists the gates that stay beside their
-# enable logic. Returns the number of copies made.
-proc split_wide_clock_gates {block span_um min_sinks keep_in_place} {
+# enable logic, whose groups span at most in_place_span_um. Returns the number
+# of copies made.
+proc split_wide_clock_gates {block span_um in_place_span_um min_sinks keep_in_place} {
   set dbu [$block getDbUnitsPerMicron]
-  set span_dbu [expr {$span_um * $dbu}]
   set copies 0
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set gclk [[$inst findITerm GCLK] getNet]
     if {$gclk eq "NULL"} continue
+    set stays [expr {[lsearch -exact $keep_in_place [$inst getName]] >= 0}]
+    set span_dbu [expr {($stays ? $in_place_span_um : $span_um) * $dbu}]
     set groups [gate_split_groups [gate_split_sinks $gclk] $span_dbu $min_sinks]
     if {[llength $groups] < 2} continue
-    set stays [expr {[lsearch -exact $keep_in_place [$inst getName]] >= 0}]
     if {$stays} {
       # The group nearest the gate stays on it
       lassign [$inst getLocation] gx gy
