@@ -212,6 +212,18 @@ standard cells and taps, without the 3,933 um2 of macros.
      - 66 after the fourth attempt's 17th pass
      - not read
      - not read
+   * - 15
+     - ``9569f2c`` with ``XCDR_CLOCK_GATE_SPAN=140``, from run 11's
+       placement
+     - global routing, with copies of wide clock gates and no dummy loads
+       in the clock tree stage
+     - +0.20 at global routing
+     - 0
+     - repaired at global routing, 2,975 + 565 hold buffers
+     - none (28% of resources)
+     - not routed
+     - not read
+     - 7,605 with taps
 
 Records
 -------
@@ -246,3 +258,5 @@ Records
   east column capped too, to global routing
 * ``run14_clean_rebuild.rst``: run 11 rebuilt from a clean checkout, through
   global routing identical, and the ECO stage's router on it
+* ``run15_gate_copies.rst``: the causes of core_clk's skew and insertion,
+  copies of wide clock gates in trials and in run 15, to global routing

@@ -1,0 +1,301 @@
+Run 15: copies of wide clock gates, to global routing
+=====================================================
+
+Run 11's core_clk tree missed both of its targets: 100.6 ps of skew and
+418.4 ps of insertion at the slow corner, extracted (run 10's tree stage
+read 90.0 and 419.5 ps on estimated parasitics). Run 15 looks for the cause
+on run 10's tree and tries a fix at the clock tree stage.
+
+Cause
+-----
+
+Arrivals at every core_clk sink of run 10's tree stage (run 11's placement,
+slow corner, parasitics estimated from placement), grouped by the clock
+gate above each register:
+
+* The write entry 1 gate of the mapper buffer reached its 257 registers
+  from 329.5 to 419.5 ps: it held both ends of the domain's 90.0 ps. The
+  mapper buffer's write and FIFO entry registers follow their data from the
+  transcoder in the west leg to the memories in the south-east, so each of
+  those banks spreads over 130 to 150 um of the L (write entry 1: x from 19
+  to 148 um, y from 6 to 141 um), and the gated tree below the gate, which
+  the tree builder roots at the gate, crosses the die. Without that one
+  bank, the domain spread from 355.3 to 409.8 ps.
+* The output and skid gates of the mapper buffer, which stay beside their
+  enable logic near (75, 136) um, clock registers along the east edge
+  through trees three levels deep. Their latest registers, at 408.0 and
+  410.3 ps, were the slowest branches without delay buffers; the tree
+  builder's latency balancing delayed every other branch to them (the
+  ungated registers by five BUFx24 in a row at the root).
+
+Fix
+---
+
+``flow/clock_gate_split.tcl`` (commit ``403ba70``) cuts the registers of
+each gate into groups by location until each group spans at most a given
+width plus height, and gives each group after the first a copy of the gate
+with the same clock, enable and test enable, at the group's centroid. The
+tree builder then roots a short tree at each copy. The clock tree stage
+runs it when ``XCDR_CLOCK_GATE_SPAN`` is set in the environment; the
+flow's configuration does not set it, so ``make`` still builds run 11.
+
+Trials on run 11's placement, tree only (no repair), slow corner,
+parasitics estimated; the domain's figures come from the project's clock
+report where a stage database was written (marked), and from the same
+arrivals read by a trial script otherwise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Gate copies
+     - core_clk earliest (ps)
+     - core_clk latest (ps)
+     - Skew (ps)
+   * - none (run 10's tree stage, clock report)
+     - 0
+     - 329.5
+     - 419.5
+     - 90.0
+   * - span 90 um, groups of at least 32, gates beside their enable logic
+       left whole
+     - 22
+     - 346.3
+     - 414.2
+     - 67.9
+   * - span 60 um, as above
+     - 37
+     - 361.5
+     - 438.9
+     - 77.4
+   * - span 90 um, groups of at least 8, gates beside their enable logic
+       left whole
+     - 28
+     - 361.9
+     - 455.1
+     - 93.1
+   * - span 90 um, groups of at least 8, every gate (first setting, clock report)
+     - 32
+     - 310.3
+     - 362.3
+     - 52.0
+   * - span 90 um, groups of at least 16, every gate
+     - 30
+     - 326.7
+     - 386.4
+     - 59.6
+
+The tree builder's options ``-delay_buffer_derate 0.5`` and ``0.0`` and
+``-balance_levels`` changed nothing; ``-no_insertion_delay`` spread the
+domain to 235.8 ps; clusters of 30 sinks within 50 um (skew 60.0 ps,
+latest 370.7 ps) and macro clusters of 8 within 100 um (56.0 and 364.8 ps)
+were worse than the flow's clusters of 40 within 60 um.
+
+Splitting the output and skid gates is what lowers insertion: their
+copies sit among the east-edge registers, and the slowest branch without
+delay buffers then reads about 337 ps. It costs enable timing. Before
+repair, the skid gate's copies read -364 ps of setup at their enable: the
+enable comes from ``map_ready`` through an OR2 and a NOR2 beside the gate,
+and its net then runs to copies 100 um away. The stage's repair buffered it
+and ended at +1.89 ps of setup and +4.63 ps of hold (``make cts`` with
+``XCDR_CLOCK_GATE_SPAN=90 XCDR_CLOCK_GATE_MIN_SINKS=8`` at commit
+``403ba70``, with dummy loads, 3 threads, 671 s).
+
+Clock report on the first setting's tree stage (``make clock-report`` on
+``4_cts.odb``, parasitics estimated from placement):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Slow corner, earliest to latest (ps)
+     - Slow corner skew (ps)
+     - Fast corner skew (ps)
+   * - core_clk
+     - 310.3 to 362.3
+     - 52.0
+     - 32.5
+   * - rx_clk0
+     - 160.5 to 277.6
+     - 117.0
+     - 88.6
+   * - rx_clk1
+     - 159.3 to 277.7
+     - 118.4
+     - 86.5
+   * - rx_clk2
+     - 143.6 to 273.7
+     - 130.1
+     - 93.0
+   * - rx_clk3
+     - 151.9 to 286.7
+     - 134.8
+     - 95.9
+
+So on estimated parasitics core_clk skew meets 80 ps with 28 ps to spare,
+and insertion misses 350 ps by 12.3 ps (it missed by 69.5 ps before). The
+lane trees are those of run 10: their skew is the lane input registers,
+held within 110 ps of the lane's mean for sign-off's port-register check,
+against the rest of the tree at 265 to 287 ps.
+
+Sign-off's equivalence and crossing checks on the copies
+--------------------------------------------------------
+
+A copied gate must keep each register's clock and enable. With a scratch
+folder whose ``6_final.odb`` names the first setting's tree stage database
+and whose
+``1_2_yosys.v`` names its synthesised netlist,
+``signoff run signoff/xcdr.toml -D results=<folder> --only equiv,crossings``
+passed both checks: equiv 6 of 6 items (73 s; clock gates are proved as
+enables, compared with ``scan_en`` and ``test_mode`` at 0) and crossings
+11 of 11. No other check was run on this database.
+
+Global routing of the first setting
+-----------------------------------
+
+The tree stage with ``XCDR_CLOCK_GATE_SPAN=90 XCDR_CLOCK_GATE_MIN_SINKS=8``
+went on through the flow's global routing stage (2 threads, 40 min 41 s):
+136 buffers in 82 nets and 399 hold buffers (run 11: 122 in 76 nets and
+359), 516,593 um of wire (run 11: 517,065 um), no overflow, worst setup
+slack +0.91 ps and no setup miss after repair. The clock report read the
+same figures as at the tree stage (the stage's repair leaves clock nets
+alone).
+
+It costs area. The project's utilization report on the global-routed
+database reads 7,767 um2 of cells and taps, 56.6% of the L, against 7,587
+um2 and 55.8% for run 11 at the same stage: a miss of 0.6 points over the
+2-point tolerance, with the ECO stage still to add about 40 um2. Clock
+cells (names ``clkbuf*``, ``delaybuf*``, ``clkload*``) came to 362.7 um2
+against 198.6 um2 on run 10's tree. The tree builder clusters the sinks of a
+large gated net in groups of 40, but ends the H-tree of each copy's smaller
+net at 15 sinks or fewer a branch (``CTS-0032``), so a copy of 129
+registers got 17 buffers; and it added 386 dummy loads (63 um2) against
+129 on run 10's tree.
+
+Fewer copies and no dummy loads
+-------------------------------
+
+Trials as above, every gate, groups of at least 8 (all standard cells
+include taps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Gate copies
+     - core_clk (ps)
+     - Skew (ps)
+     - Clock cells (um2)
+     - All standard cells (um2)
+   * - none (run 10's tree)
+     - 0
+     - 329.5 to 419.5
+     - 90.0
+     - 198.6
+     - 7,288.1
+   * - none, no dummy loads
+     - 0
+     - 326.7 to 420.2
+     - 93.4
+     - 168.3
+     - 7,257.0
+   * - span 90 um
+     - 32
+     - 310.3 to 362.3
+     - 52.0
+     - 362.7
+     - 7,458.2
+   * - span 90 um, no dummy loads
+     - 32
+     - 308.3 to 362.3
+     - 54.0
+     - 299.3
+     - 7,394.8
+   * - span 120 um
+     - 23
+     - 317.2 to 386.2
+     - 68.9
+     - 357.3
+     - 7,450.9
+   * - span 140 um
+     - 14
+     - 320.6 to 362.1
+     - 41.5
+     - 261.7
+     - 7,352.5
+   * - span 140 um, no dummy loads
+     - 14
+     - 319.0 to 364.4
+     - 45.4
+     - 227.5
+     - 7,318.7
+   * - span 180 um, no dummy loads
+     - 8
+     - 324.2 to 371.4
+     - 47.3
+     - 244.1
+     - 7,334.8
+
+A span of 140 um splits only the mapper buffer's gates (the lane merge
+windows, 139 um wide and high together, stay whole) and, without dummy
+loads, costs 30.6 um2 over run 10's tree. The flow's configuration now
+drops dummy loads whenever ``XCDR_CLOCK_GATE_SPAN`` is set.
+
+Run 15: span 140 um, no dummy loads, to global routing
+-----------------------------------------------------
+
+The tree stage with ``XCDR_CLOCK_GATE_SPAN=140 XCDR_CLOCK_GATE_MIN_SINKS=8``
+(commit ``9569f2c``'s configuration, which drops dummy loads when the
+setting is given) ran on run 11's placement at 4 threads: 14 gate copies,
+2,975 hold buffers; after the stage's repair, setup read -15.26 ps at the
+enable of the skid gate's copy of 231 registers (-315 ps before repair)
+and hold +4.63 ps. The flow's global routing stage then repaired it: 123
+buffers in 77 nets and 565 hold buffers, 513,593 um of wire, no overflow,
+worst setup slack +0.20 ps and no setup miss (29 min 48 s).
+
+``make clock-report``, ``make utilization`` and the stage's report on both
+global-routed databases (parasitics estimated from placement):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Run 11 at global routing
+     - Run 15 at global routing
+   * - core_clk at the slow corner, earliest to latest
+     - 329.5 to 419.5 ps
+     - 319.0 to 364.4 ps
+   * - core_clk skew, slow and fast corner
+     - 90.0 and 70.0 ps
+     - 45.4 and 29.5 ps
+   * - core_clk insertion at the fast corner
+     - 277.2 ps
+     - 229.9 ps
+   * - lane skew, slow corner
+     - 117.2 to 134.8 ps
+     - 117.2 to 133.4 ps
+   * - lane skew, fast corner
+     - 86.5 to 95.9 ps
+     - 86.5 to 94.9 ps
+   * - clock report items failed, slow and fast corner (func mode)
+     - 10 and 4
+     - 9 and 4
+   * - cells and taps, utilization of the L
+     - 7,587 um2, 55.8%
+     - 7,605 um2, 55.8%
+   * - worst setup slack
+     - +2.67 ps
+     - +0.20 ps
+
+A second trial cut the skid and output gates, which stay beside their
+enable logic, into groups of 90 um (``XCDR_CLOCK_GATE_IN_PLACE_SPAN=90``,
+16 copies): setup +1.59 ps after the tree stage's repair, but core_clk
+320.8 to 386.0 ps (skew 65.2 ps) at the slow corner. It was stopped in
+global routing.
+
+Run 15 has not been routed in detail. At the ECO stage's growth on run 11
+(about 40 um2) it would end near 7,645 um2, 56.0% of the L, at the edge of
+the utilization tolerance, and its insertion stays 14.4 ps over 350 ps on
+estimated parasitics (run 11's routed figure was 1.1 ps under its estimate).
+Its global-routed database is kept in the work folder for the next
+session's detailed routing.
