@@ -87,9 +87,60 @@ cell that repair had not touched, three times, each on another cell:
 The three stopped attempts took 30, 45 and 54 minutes, each about 10 of
 them for loading the database and repair.
 
-So the committed flow does not yet rebuild the signed-off layout by itself:
-the ECO stage's first pass differs from the one that run 11 had (the
-``test_mode`` buffer), and its router's fallback for DRT-1231, which drops
-the wires around the listed cells and routes again in a new session, needed
-four attempts here. The second pass, the threshold swaps, the finish stage
-and the sign-off run were not reached.
+At that point the committed flow had not rebuilt the signed-off layout by
+itself: the ECO stage's first pass differs from the one that run 11 had
+(the ``test_mode`` buffer), and its router's fallback for DRT-1231, which
+drops the wires around the listed cells and routes again in a new session,
+needed four attempts here.
+
+Continued to sign-off
+---------------------
+
+In the next session the same checkout (with the later commits' records
+pulled in; no flow file changed) ran ``make signoff NUM_CORES=12`` from the
+routed database, with the three cells of attempts 1 to 3 given in
+``XCDR_ECO_DROP_INSTS``, which is how the stage's fourth attempt starts.
+The router repeated attempt 4's passes exactly (5,024, 1,104, 883 ...
+66 violations) and went on; trial clock trees of run 15 shared the machine
+for part of the time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - first pass (the fourth attempt's start)
+     - 3 h 3 min, router 2 h 49 min
+     - no pin lost its access point; 31 passes, 7 violations left in 5
+       nets; extracted setup +6.0 ps, hold -20.9 ps, 45 pins over their
+       maximum transition
+   * - second pass
+     - 1 h 30 min
+     - 222 cells added or resized, 448 nets routed again and 228 around
+       the three cells; 31 passes, the last 15 on one M3 spacing
+       violation; extracted setup +4.1 ps, hold -2.4 ps, 9 pins over the
+       flow's 280 ps transition limit
+   * - threshold swaps
+     - 2 min
+     - three write entry flops from LVT to RVT (among them the two that
+       run 11 swapped); hold -2.45 to +2.40 ps, setup +4.15 ps
+   * - finish (fill, GDS, extraction)
+     - about 5 min
+     - done
+   * - ``signoff run -j 12``
+     - about 26 min
+     - SIGNOFF FAIL: 27 checks passed, routing failed on the one M3
+       spacing violation (``VSS`` and ``g_lane[0].u_ebuf_write/_1441_`` at
+       141.293, 153.360 um); lock N/A, since no specification lock stood
+       beside that checkout
+
+Sign-off's figures on the rebuilt layout: setup +4.15 ps, hold +2.40 ps,
+power 57.2 mW, static IR drop 1.03%, 50,630 placed cells, DRC and LVS
+pass (``runs/signoff_run14.txt``). So ``make signoff`` from a clean
+checkout of ``cdbab35``, with detailed routing copied from run 11, reached
+a layout that meets timing and passes every check but routing, which keeps
+one short-range spacing violation that the second pass's router did not
+clear in its last 15 passes. Run 11's second pass, from another first
+pass, had ended clean. The ECO stage does not yet run a third pass on
+what the second leaves.

@@ -202,16 +202,17 @@ standard cells and taps, without the 3,933 um2 of macros.
      - 7,621 with taps
    * - 14
      - ``cdbab35`` from a clean checkout; run 11's detailed routing copied in
-     - synthesis to global routing identical to run 11; ECO stage's first
-       pass: three router attempts stopped on DRT-1231, the fourth stopped
-       at the end of the session
-     - -20.6 before the ECO stage (as run 11)
-     - not read
-     - -2.4 before the ECO stage (as run 11)
+     - synthesis to global routing identical to run 11; ECO stage: first
+       pass at its fourth attempt (three stopped on DRT-1231), second
+       pass, threshold swaps; finished, streamed, extracted; whole sign-off
+       run (SIGNOFF FAIL on routing alone)
+     - +4.15 after extraction
+     - 0
+     - +2.40 at the fast corner
      - none (as run 11)
-     - 66 after the fourth attempt's 17th pass
-     - not read
-     - not read
+     - 1 (M3 spacing) after the second pass's 31 passes
+     - 50,630 placed
+     - 7,522 (sign-off's cell area)
    * - 15
      - ``9569f2c`` with ``XCDR_CLOCK_GATE_SPAN=140``, from run 11's
        placement
@@ -257,6 +258,7 @@ Records
 * ``run13_east.rst``: a milder cap on the channel with the rows east of the
   east column capped too, to global routing
 * ``run14_clean_rebuild.rst``: run 11 rebuilt from a clean checkout, through
-  global routing identical, and the ECO stage's router on it
+  global routing identical, the ECO stage's router on it and the sign-off
+  run on the result
 * ``run15_gate_copies.rst``: the causes of core_clk's skew and insertion,
   copies of wide clock gates in trials and in run 15, to global routing
