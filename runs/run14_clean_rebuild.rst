@@ -144,3 +144,12 @@ one short-range spacing violation that the second pass's router did not
 clear in its last 15 passes. Run 11's second pass, from another first
 pass, had ended clean. The ECO stage does not yet run a third pass on
 what the second leaves.
+
+``make signoff`` then ran the project's measurements on the same layout:
+the Gray buses (0 failed at either corner), SLVT share (13 of 50,630
+cells), utilization (7,627 um2 of cells and taps, 56.0% of the L, at the
+edge of the 2-point tolerance, which it passes), scan shift (16 chains,
+23,995 checks) and the four-state check passed; the clock report failed as
+on run 11 (core_clk 317.9 to 418.4 ps, skew 100.5 ps; lane skew 112.2 to
+145.7 ps at the slow corner). ``make`` ended with status 2, from the
+sign-off run and the clock report.
