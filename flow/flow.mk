@@ -27,9 +27,9 @@ cts:
 route:
 	$(FLOW_MAKE) route
 
-# Repair the last violations on the routed database, in two passes for each
-# routing: nets that the first pass changes are repaired on estimates from
-# placement, and the second pass reads them extracted. Extraction rewrites
+# Repair the last violations on the routed database, in three passes for
+# each routing: nets that the first pass changes are repaired on estimates
+# from placement, and the later passes read them extracted. Extraction rewrites
 # the routed wires, so it runs in a session of its own. When the router stops
 # on pins without an access point, the stage lists their cells and ends; it
 # then runs again, up to four attempts in a pass, and drops the wires around
@@ -40,7 +40,10 @@ route:
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/xcdr/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/xcdr/base
 ECO_NO_ACCESS = $(FLOW_REPORTS)/5_4_eco_no_access.txt
-ECO_PASSES = 1 2
+# A third pass reroutes what the second leaves: on run 14 the second pass's
+# router ended on one M3 spacing violation, which a third pass cleared in 6
+# router passes (53 min)
+ECO_PASSES = 1 2 3
 
 eco: route
 	@for pass in $(ECO_PASSES); do \

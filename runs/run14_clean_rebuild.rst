@@ -153,3 +153,23 @@ edge of the 2-point tolerance, which it passes), scan shift (16 chains,
 on run 11 (core_clk 317.9 to 418.4 ps, skew 100.5 ps; lane skew 112.2 to
 145.7 ps at the slow corner). ``make`` ended with status 2, from the
 sign-off run and the clock report.
+
+A third ECO pass
+----------------
+
+In the same session, ``make final NUM_CORES=12 ECO_PASSES="1 2 3"`` in that
+checkout ran a third pass on the signed-off-but-for-routing layout, with
+the same three cells in ``XCDR_ECO_DROP_INSTS``: it resized 1 cell, routed
+3 nets again and the 240 nets around the three cells, and its router went
+1,043, 154, 134, 1, 1 and 0 violations in 6 passes (53 min for the pass).
+Extracted, it read setup +4.1 ps and hold +2.2 ps, so the threshold swap
+step found nothing to swap. After fill, GDS and extraction,
+``signoff run -j 12`` ended in SIGNOFF PASS: 28 checks passed, setup
++4.13 ps, hold +2.15 ps, power 57.2 mW, static IR drop 1.03%, 50,631
+placed cells; lock N/A as above (``runs/signoff_run14_pass3.txt``). The
+project's measurements were not run again on this layout.
+
+The flow's ECO stage now runs three passes (``flow/flow.mk``). The
+cells of the first pass's lost access points were given from the start of
+each pass of this continuation, where ``make`` alone would find them
+again over up to four attempts a pass.

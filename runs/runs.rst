@@ -204,14 +204,15 @@ standard cells and taps, without the 3,933 um2 of macros.
      - ``cdbab35`` from a clean checkout; run 11's detailed routing copied in
      - synthesis to global routing identical to run 11; ECO stage: first
        pass at its fourth attempt (three stopped on DRT-1231), second
-       pass, threshold swaps; finished, streamed, extracted; whole sign-off
-       run (SIGNOFF FAIL on routing alone)
-     - +4.15 after extraction
+       pass, threshold swaps; whole sign-off run (SIGNOFF FAIL on routing
+       alone, one M3 spacing violation); then a third pass, finished,
+       streamed, extracted; whole sign-off run (SIGNOFF PASS)
+     - +4.13 after extraction
      - 0
-     - +2.40 at the fast corner
+     - +2.15 at the fast corner
      - none (as run 11)
-     - 1 (M3 spacing) after the second pass's 31 passes
-     - 50,630 placed
+     - 0 after the third pass's 6 passes
+     - 50,631 placed
      - 7,522 (sign-off's cell area)
    * - 15
      - ``9569f2c`` with ``XCDR_CLOCK_GATE_SPAN=140``, from run 11's
