@@ -12,6 +12,13 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 
+# Clock tree cells at SLVT (clock_vt.tcl): the swap changes no wire, so the
+# extracted parasitics still hold, and the misses below read the clock that
+# the layout will have. After the first pass there is nothing left to swap.
+source [file join $::env(XCDR_FLOW) clock_vt.tcl]
+set clock_cells_swapped [swap_clock_cells_to_slvt $block {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
+puts "ECO: $clock_cells_swapped clock tree cells swapped to their SLVT twins"
+
 # Read the misses
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -76,7 +83,17 @@ foreach lane {0 1 2 3} {
 }
 puts "ECO: $lanes_apart lanes with input registers over $lane_input_target ps before the mean arrival"
 if {$setup_slack >= 0 && $hold_slack >= 0 && ![llength $drc_nets] && !$slow_clock_pins && !$slew_violations && !$lanes_apart} {
-  puts "ECO: nothing to repair"
+  if {$clock_cells_swapped} {
+    # Keep the swapped cells, and extract again so that the parasitics stay
+    # newer than the database, as the threshold swap step checks
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    puts "ECO: nothing to repair but the clock tree cells' threshold voltage"
+  } else {
+    puts "ECO: nothing to repair"
+  }
   exit 0
 }
 

@@ -28,8 +28,10 @@ route:
 	$(FLOW_MAKE) route
 
 # Repair the last violations on the routed database, in three passes for
-# each routing: nets that the first pass changes are repaired on estimates
-# from placement, and the later passes read them extracted. Extraction rewrites
+# each routing. The first pass begins by swapping the clock tree cells for
+# their SLVT twins (clock_vt.tcl), which changes no wire. Nets that the first
+# pass changes are repaired on estimates from placement, and the later
+# passes read them extracted. Extraction rewrites
 # the routed wires, so it runs in a session of its own. When the router stops
 # on pins without an access point, the stage lists their cells and ends; it
 # then runs again, up to four attempts in a pass, and drops the wires around

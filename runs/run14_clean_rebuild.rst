@@ -166,8 +166,19 @@ Extracted, it read setup +4.1 ps and hold +2.2 ps, so the threshold swap
 step found nothing to swap. After fill, GDS and extraction,
 ``signoff run -j 12`` ended in SIGNOFF PASS: 28 checks passed, setup
 +4.13 ps, hold +2.15 ps, power 57.2 mW, static IR drop 1.03%, 50,631
-placed cells; lock N/A as above (``runs/signoff_run14_pass3.txt``). The
-project's measurements were not run again on this layout.
+placed cells; lock N/A as above (``runs/signoff_run14_pass3.txt``).
+
+In the session after, ``make -k measure`` (3 threads, the checkout's
+scripts at ``628ef0c``, with that layout's ``6_final.odb``, ``6_final.v``,
+``6_final.spef`` and ``1_2_yosys.v`` given) ran the project's measurements
+on the third pass's layout: the Gray buses (0 failed at either corner),
+SLVT share (13 of 50,631 cells), utilization (7,627 um2 of cells and taps,
+56.0% of the L, at the edge of the tolerance, which it passes), scan shift
+(16 chains, 23,995 checks) and the four-state check passed; the clock
+report failed as before: core_clk insertion 419.8 ps and skew 100.9 ps,
+lane skew 112.4 to 145.5 ps and lane input registers 150.8 to 170.2 ps at
+the slow corner (10 items failed at the slow corner and 4 at the fast one,
+in each mode).
 
 The flow's ECO stage now runs three passes (``flow/flow.mk``). The
 cells of the first pass's lost access points were given from the start of

@@ -299,3 +299,65 @@ the utilization tolerance, and its insertion stays 14.4 ps over 350 ps on
 estimated parasitics (run 11's routed figure was 1.1 ps under its estimate).
 Its global-routed database is kept in the work folder for the next
 session's detailed routing.
+
+Clock cells at SLVT
+-------------------
+
+After the gate copies, core_clk's earliest register still read 319.0 ps:
+the floor of the tree, built of LVT buffers (``BUFx24``, ``BUFx16f``,
+``BUFx12f``, ``BUFx4``) and LVT clock gates (``ICGx4``). Each ASAP7 cell has
+the same outline and pins at every threshold voltage (the LEF macros differ
+only in the implant layers of their obstructions), so the clock cells can
+take their SLVT twins on a routed database without a new wire.
+``flow/clock_vt.tcl`` finds the cells by following each clock port's net
+through buffers, inverters and clock gates' clock inputs, and swaps each LVT
+or RVT cell for its SLVT twin.
+
+On run 15's global-routed database (a session at 2 threads, slow corner,
+parasitics estimated from placement, so its slacks differ from the global
+router's) the swap of 679 cells read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - LVT clock cells: earliest to latest, skew (ps)
+     - SLVT clock cells: earliest to latest, skew (ps)
+   * - core_clk
+     - 319.0 to 364.4, 45.4
+     - 277.8 to 317.4, 39.6
+   * - rx_clk0
+     - 160.5 to 277.7, 117.2
+     - 136.9 to 243.4, 106.5
+   * - rx_clk1
+     - 159.3 to 277.7, 118.4
+     - 137.2 to 242.9, 105.7
+   * - rx_clk2
+     - 143.6 to 273.7, 130.1
+     - 123.6 to 239.8, 116.2
+   * - rx_clk3
+     - 151.9 to 285.3, 133.4
+     - 131.4 to 252.1, 120.7
+
+Worst setup slack in that session went from -40.1 to -8.3 ps and hold
+from +5.3 to +5.9 ps.
+
+On run 14's signed-off layout (the third ECO pass's ``6_final.odb``, with
+its extracted ``6_final.spef``; the swap changes no wire), the swap of 687
+cells read in the project's clock report at the slow corner: core_clk
+insertion 368.4 ps and skew 89.8 ps (419.8 and 100.9 before), lane skew
+101.3 to 129.8 ps (112.4 to 145.5), lane insertion 244.6 to 260.6 ps and
+lane input registers 130.8 to 147.1 ps (150.8 to 170.2); at the fast corner
+core_clk read 261.7 ps and 73.1 ps. Sign-off's slack check on that database
+(``signoff run signoff/xcdr.toml -D results=<folder> --only slack -j 2``,
+562 s) passed 42 of 42 items with setup +8.49 ps and hold +3.43 ps, against
++4.13 and +2.15 ps before the swap. No other sign-off check was run on it.
+
+The swap alone leaves core_clk 18 ps over its insertion limit and 10 ps over
+its skew limit on run 11's tree; with run 15's gate copies it is expected to
+meet both, which run 15's routed layout is to show. The ECO stage's first
+pass now begins with the swap (``flow/eco.tcl``). The plan keeps SLVT to
+timing repair; the swap repairs the clock insertion miss at the ECO stage,
+and the SLVT share counts the swapped cells. The lane targets stay missed:
+the lanes' latest registers still read 240 to 252 ps where the plan's
+tree stays under 170 ps.
