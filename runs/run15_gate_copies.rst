@@ -361,3 +361,29 @@ timing repair; the swap repairs the clock insertion miss at the ECO stage,
 and the SLVT share counts the swapped cells. The lane targets stay missed:
 the lanes' latest registers still read 240 to 252 ps where the plan's
 tree stays under 170 ps.
+
+Where the lane trees' time goes, with SLVT clock cells (the same session on
+run 15's global-routed database, slow corner, parasitics estimated; arrivals
+at each pin of the latest and earliest register's clock path):
+
+* rx_clk1's latest register, a flag flop of lane 1 at 242.9 ps: 23.9 ps at
+  the port buffer's input (the port's driver model), 55.9 ps at its output,
+  79.2 ps at the tree's root buffer 110 um away across the south leg
+  (the port buffer drives that wire alone), 113.2 and 138.2 ps after two
+  BUFx24 levels of the root's tree, 140.5 ps at the flag gate's clock pin,
+  159.9 ps at its output, and three levels below the gate (fanout 2, 5 and
+  40) to 238.9 ps.
+* rx_clk3's latest register, the ungated write enable of lane 3's buffer at
+  238.6 ps: after the port buffer (56.2 ps), two delay buffers that the
+  tree builder added to balance this branch against the gated flag branch
+  (to 118.8 ps), then four BUFx24 and BUFx16f levels.
+* The earliest registers are the input registers at 131.4 ps (lane 3) and
+  137.2 ps (lane 1): port buffer, one delay buffer that holds them within
+  110 ps of the lane's mean arrival (about 42 ps), and the first-branch
+  buffer.
+
+Without the delay buffer the input registers would read about 90 ps. The
+plan's 170 ps for the rest of the tree would leave about 110 ps between the
+port buffer's output and the flag flops for the 110 um to the register file
+channel, the flag gate and a bank of 384 flops; the built tree spends 185 ps
+there, 83 ps of it in the three levels below the gate.
