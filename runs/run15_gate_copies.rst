@@ -351,7 +351,15 @@ lane input registers 130.8 to 147.1 ps (150.8 to 170.2); at the fast corner
 core_clk read 261.7 ps and 73.1 ps. Sign-off's slack check on that database
 (``signoff run signoff/xcdr.toml -D results=<folder> --only slack -j 2``,
 562 s) passed 42 of 42 items with setup +8.49 ps and hold +3.43 ps, against
-+4.13 and +2.15 ps before the swap. No other sign-off check was run on it.
++4.13 and +2.15 ps before the swap. With a netlist written from the swapped
+database, a second run (``--only
+equiv,crossings,clocks,electrical,gatesim,structure,power,ir -j 3``, 38 min)
+passed all eight checks: equivalence with the synthesised netlist and the
+RTL (6 of 6), crossings (11 of 11), clocks (34 of 34, clock slew and port
+registers), electrical (13 of 13), gate-level simulation (22 of 22),
+structure, power (58.0 mW, against 57.2 mW before the swap) and static IR
+drop. Layout, routing, DRC and LVS were not run, since no GDS was streamed
+from the swapped database.
 
 The swap alone leaves core_clk 18 ps over its insertion limit and 10 ps over
 its skew limit on run 11's tree; with run 15's gate copies it is expected to
