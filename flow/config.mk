@@ -67,11 +67,12 @@ export LAYER_PARASITICS_FILE = $(XCDR_FLOW)/set_rc.tcl
 export PRE_CTS_TCL = $(XCDR_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(XCDR_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# With copies of wide clock gates (XCDR_CLOCK_GATE_SPAN in the environment,
-# see flow/clock_gate_split.tcl), the tree builder adds no dummy loads: on
-# run 11's placement the copies' own trees cost about 60 um2 of buffers, and
-# the dummy loads another 30 um2, against 2 ps of skew.
-ifneq ($(strip $(XCDR_CLOCK_GATE_SPAN)),)
+# The clock tree stage copies wide clock gates (flow/clock_gate_split.tcl)
+# unless XCDR_CLOCK_GATE_SPAN=0 in the environment. With the copies the tree
+# builder adds no dummy loads: on run 11's placement the copies' own trees
+# cost about 60 um2 of buffers, and the dummy loads another 30 um2, against
+# 2 ps of skew.
+ifneq ($(strip $(XCDR_CLOCK_GATE_SPAN)),0)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 endif
 export HOLD_SLACK_MARGIN = 10

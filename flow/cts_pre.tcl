@@ -53,22 +53,27 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Copy the gates of banks that spread over a wide area (clock_gate_split.tcl),
-# when the environment's XCDR_CLOCK_GATE_SPAN gives the widest group in um
-# (XCDR_CLOCK_GATE_IN_PLACE_SPAN for gates beside their enable logic, by
-# default the same; XCDR_CLOCK_GATE_MIN_SINKS, default 8, the fewest
-# registers in a group); unset or 0 leaves the gates as they are
-if {[info exists ::env(XCDR_CLOCK_GATE_SPAN)] && $::env(XCDR_CLOCK_GATE_SPAN) > 0} {
+# Copy the gates of banks that spread over a wide area (clock_gate_split.tcl)
+# in groups of at most 140 um, as in run 15. The environment can give another
+# widest group in um as XCDR_CLOCK_GATE_SPAN (0 leaves the gates as they are,
+# as in run 11), XCDR_CLOCK_GATE_IN_PLACE_SPAN for gates beside their enable
+# logic (by default the same) and XCDR_CLOCK_GATE_MIN_SINKS (default 8) for
+# the fewest registers in a group.
+set gate_span 140
+if {[info exists ::env(XCDR_CLOCK_GATE_SPAN)]} {
+  set gate_span $::env(XCDR_CLOCK_GATE_SPAN)
+}
+if {$gate_span > 0} {
   source [file join $::env(XCDR_FLOW) clock_gate_split.tcl]
   set min_sinks 8
   if {[info exists ::env(XCDR_CLOCK_GATE_MIN_SINKS)]} {
     set min_sinks $::env(XCDR_CLOCK_GATE_MIN_SINKS)
   }
-  set in_place_span $::env(XCDR_CLOCK_GATE_SPAN)
+  set in_place_span $gate_span
   if {[info exists ::env(XCDR_CLOCK_GATE_IN_PLACE_SPAN)]} {
     set in_place_span $::env(XCDR_CLOCK_GATE_IN_PLACE_SPAN)
   }
-  set gate_copies [split_wide_clock_gates $block $::env(XCDR_CLOCK_GATE_SPAN) $in_place_span $min_sinks $gates_in_place]
+  set gate_copies [split_wide_clock_gates $block $gate_span $in_place_span $min_sinks $gates_in_place]
   puts "Clock tree: $gate_copies clock gate copies"
 }
 
