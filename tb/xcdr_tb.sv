@@ -60,6 +60,8 @@ module xcdr_tb;
   int core_reset_cycles = 0;
   logic [31:0] value_scratch = '0;
   real mapper_stop_ns = 0.0;
+  bit status_polling = 1'b0;
+  logic [3:0] status_overflowed = '0;
 
   xcdr_tb_clock core_clock (
     .period_fs(core_period_fs),
@@ -961,6 +963,8 @@ module xcdr_tb;
   // Each reset alone and all together, at the minimum length, in mid-traffic
   task automatic test_resets();
     logic [31:0] value;
+    logic [15:0] counted [4];
+    int first_counted;
     setup_quad('{1, 0, 3, 2}, '{155.0, 70.0, 0.0, 111.0}, 512);
     ready_pattern = READY_TWO_OF_FIVE;
     bring_up(SPEED_128G, "128GFC bring-up");
@@ -1046,7 +1050,77 @@ module xcdr_tb;
     gap_check = 0;
     check_quad_status("after all resets");
     #1000;
+
+    // Lane resets with one invalid header at each offset from the reset's end
+    // Every lane takes its first block at the same edge of its own clock after its reset pin
+    // rises, so the four lanes must count the same header errors at every offset. The offsets
+    // straddle the block that completes lock, before which an invalid header is not counted.
+    open_window("lane resets with an invalid header");
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_bad_headers[lane] = 0;
+      lane_mode[lane] = TX_NOISE;
+    end
+    first_counted = -1;
+    for (int offset = 64; offset <= 72; offset++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        rx_rst_n[lane] = 1'b0;
+      end
+      #40.0;
+      fork
+        release_with_header(0, offset);
+        release_with_header(1, offset);
+        release_with_header(2, offset);
+        release_with_header(3, offset);
+      join
+      cycles(700);
+      for (int lane = 0; lane < 4; lane++) begin
+        management.read(REG_LANE_COUNTERS + 16'(lane), value);
+        counted[lane] = value[15:0];
+      end
+      note($sformatf("invalid header %0d lane cycles after the lane resets: %0d, %0d, %0d and %0d header errors counted",
+                     offset, counted[0], counted[1], counted[2], counted[3]));
+      for (int lane = 1; lane < 4; lane++) begin
+        if (counted[lane] != counted[0]) begin
+          fail($sformatf("invalid header %0d lane cycles after the lane resets: lane %0d counted %0d header errors, lane 0 %0d",
+                         offset, lane, counted[lane], counted[0]));
+        end
+      end
+      if (counted[0] > 1 || (first_counted >= 0 && counted[0] == 0)) begin
+        fail($sformatf("invalid header %0d lane cycles after the lane resets: lane 0 counted %0d header errors", offset, counted[0]));
+      end
+      if (counted[0] == 1 && first_counted < 0) begin
+        first_counted = offset;
+      end
+    end
+    if (first_counted <= 64) begin
+      fail($sformatf("lane resets: the invalid header was first counted at offset %0d, so the offsets miss the lock", first_counted));
+    end
+    // The descramblers hold noise, so the first block of each lane can be garbled
+    silence_lanes();
+    board.garbage_allowance = 4;
+    bring_up(SPEED_128G, "128GFC after the lane resets with invalid headers");
+    check_quad_status("after the lane resets with invalid headers");
     summary("resets");
+  endtask
+
+  // Release a lane's reset pin between its clock edges and send an invalid header a number of edges later
+  task automatic release_with_header(input int lane, input int offset);
+    lane_edge(lane, 1'b0);
+    rx_rst_n[lane] = 1'b1;
+    repeat (offset) begin
+      lane_edge(lane, 1'b1);
+    end
+    #0.2;
+    lane_bad_headers[lane] = 1;
+  endtask
+
+  task automatic lane_edge(input int lane, input bit rising);
+    case (lane)
+      0: if (rising) @(posedge rx_clk0); else @(negedge rx_clk0);
+      1: if (rising) @(posedge rx_clk1); else @(negedge rx_clk1);
+      2: if (rising) @(posedge rx_clk2); else @(negedge rx_clk2);
+      default: if (rising) @(posedge rx_clk3); else @(negedge rx_clk3);
+    endcase
   endtask
 
   // Stopped lane clocks at 32GFC and 128GFC
@@ -1350,6 +1424,7 @@ module xcdr_tb;
 
   // Mapper back-pressure that drives idle deletion and insertion
   task automatic test_rate_adapt();
+    logic [31:0] value;
     logic [31:0] inserted;
     logic [31:0] deleted;
     longint seen_inserted;
@@ -1405,6 +1480,34 @@ module xcdr_tb;
       fail("no idle deleted at 32GFC with a slow mapper");
     end
     summary("deletion at 32GFC");
+
+    // Insertion at 16GFC until IDLE_INSERTED carries into bit 16
+    // The counter is read exactly between 0xFF00 and 0xFFFF, where a carry into bit 16 that comes
+    // early shows, and then watched as it passes 0x10000.
+    ready_pattern = READY_ALWAYS;
+    bring_up(SPEED_16G, "16GFC bring-up");
+    client_blocks.minimum_gap = 40;
+    client_blocks.maximum_gap = 80;
+    client_blocks.minimum_data = 1;
+    client_blocks.maximum_data = 2;
+    settle_adaptation(inserted, deleted, seen_inserted, seen_deleted);
+    management.write(REG_MARKS, {7'd0, 9'd511, 7'd0, 9'd60});
+    value = inserted;
+    while (value < 32'hFF10) begin
+      cycles(value < 32'hF800 ? 4000 : 60);
+      management.read(REG_IDLE_INSERTED, value);
+    end
+    compare_adaptation("insertion at 16GFC to 0xFF00", inserted, deleted, seen_inserted, seen_deleted);
+    if (inserted < 32'hFF00 || inserted > 32'hFFFF) begin
+      fail($sformatf("IDLE_INSERTED read %08h, outside 0000FF00 to 0000FFFF", inserted));
+    end
+    management.write(REG_MARKS, {7'd0, 9'd511, 7'd0, 9'd60});
+    watch_counter(REG_IDLE_INSERTED, 1500.0);
+    compare_adaptation("insertion at 16GFC past 0x10000", inserted, deleted, seen_inserted, seen_deleted);
+    if (inserted < 32'h1_0000) begin
+      fail($sformatf("IDLE_INSERTED reached only %08h", inserted));
+    end
+    summary("insertion at 16GFC");
   endtask
 
   // A long mapper pause at full skew, then the mapper at full rate and other patterns
@@ -1528,7 +1631,110 @@ module xcdr_tb;
     management.read_expect(REG_EVENTS, 32'h0, 32'hFFFF_FFFF);
     #1500;
     gap_check = 0;
+
+    // Fill lane 2's buffer to exactly 128 entries, which must lose no block
+    ready_pattern = READY_TWO_OF_FIVE;
+    fill_lane_buffer(128);
+    cycles(300);
+    management.read_expect(REG_EVENTS, 32'h0, 32'hFFFF_FFFF);
+    management.read_expect(REG_RATE_STATUS, 32'h0000_0134, 32'hFFFF_FFFF);
+    cycles(700);
+    for (int lane = 0; lane < 4; lane++) begin
+      management.read_expect(REG_LANE_STATUS + 16'(lane), 32'h0, 32'h0000_0020);
+    end
+    summary("lane 2 buffer full");
+
+    // Send one block more, which lane 2 drops and loses the lane
+    open_window("lane 2 buffer one block past full");
+    lost_before = board.lost;
+    status_polling = 1'b1;
+    fork
+      poll_overflow();
+    join_none
+    fill_lane_buffer(129);
+    cycles(500);
+    status_polling = 1'b0;
+    management.drain();
+    // The other lanes go on filling once the reads stop for the lost lane, so only lane 2 is required
+    overflowed = status_overflowed;
+    if (!overflowed[2] || overflowed[1]) begin
+      fail($sformatf("lane buffers with an overflow after lane 2 sent one block past full: %04b", overflowed));
+    end
+    wait_leave_run(2000.0, "lane 2 buffer past full");
+    wait_state(3, SPEED_128G, 8000.0, "after lane 2's overflow");
+    wait_synced(4000.0, "after lane 2's overflow");
+    close_window("lane 2 buffer past full");
+    if (board.lost == lost_before) begin
+      fail("no client block lost after lane 2 sent one block past full");
+    end
+    expect_events(3'b001, "lane 2 buffer past full");
     summary("lane overflow");
+  endtask
+
+  // Collect the overflow bits of the lane status while asked to
+  task automatic poll_overflow();
+    logic [31:0] value;
+    status_overflowed = '0;
+    while (status_polling) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        management.read(REG_LANE_STATUS + 16'(lane), value);
+        status_overflowed[lane] = status_overflowed[lane] | value[5];
+      end
+    end
+  endtask
+
+  // Wait for a lane's rising edge and the step of its transmitter
+  task automatic lane_step(input int lane);
+    lane_edge(lane, 1'b1);
+    #0.2;
+  endtask
+
+  // Fill lane 2's buffer to a number of entries while lane 1, the latest lane, holds
+  // Lane 1's hold stops every read, so once the reads have caught up lane 2 holds exactly the
+  // blocks it has sent beyond lane 1's last one. The other lanes stop when lane 2 has the count
+  // and hold until lane 1's blocks have freed entries. Lane 2 sends its last block at least 12
+  // lane cycles into lane 1's hold, because the read pointer that it compares with takes that
+  // long to catch up. No hold reaches the 64 core cycles that lose a lane.
+  task automatic fill_lane_buffer(input int entries);
+    int lead;
+    int target;
+    int steps;
+
+    // Delay lane 1 until lane 2 will reach the count 12 to 22 lane cycles into lane 1's hold
+    forever begin
+      lane_step(1);
+      lead = lane_last_column[2] - lane_last_column[1];
+      if (lead >= entries - 19) begin
+        break;
+      end
+      lane_pause_cycles[1] = lead < entries - 32 ? 18 : entries - 14 - lead;
+      while (lane_pause_cycles[1] != 0) begin
+        lane_step(1);
+      end
+      repeat (4) begin
+        lane_step(1);
+      end
+    end
+
+    // Hold lane 1, then the other lanes once lane 2 has the count
+    lane_pause_cycles[1] = 20;
+    target = lane_last_column[1] + entries;
+    steps = 0;
+    while (lane_last_column[2] < target && steps < 40) begin
+      lane_step(2);
+      steps++;
+    end
+    lane_pause_cycles[0] = 22;
+    lane_pause_cycles[2] = 22;
+    lane_pause_cycles[3] = 22;
+    note($sformatf("lane 2 holds %0d blocks beyond lane 1, %0d lane cycles into lane 1's hold", entries, steps));
+    if (lane_last_column[2] != target || steps < 12 || steps > 22) begin
+      fail($sformatf("lane 2 reached %0d blocks beyond lane 1 after %0d lane cycles, not 12 to 22",
+                     lane_last_column[2] - target + entries, steps));
+    end
+    while (lane_pause_cycles[0] != 0 || lane_pause_cycles[2] != 0 || lane_pause_cycles[3] != 0) begin
+      lane_step(2);
+    end
   endtask
 
   // Drain the mapper buffer to its low mark and hold the mapper at 425 million blocks per second
@@ -1597,7 +1803,7 @@ module xcdr_tb;
   // Stop a run that hangs or has failed too often
   initial begin
     real limit_ns;
-    limit_ns = 120000.0;
+    limit_ns = test_name == "rate_adapt" ? 260000.0 : 120000.0;
     while (!stop_request && $realtime < limit_ns) begin
       #100;
     end

@@ -74,6 +74,12 @@ module xcdr_tb_lane_tx #(
     if (lane_mode[LANE] == TX_NOISE) begin
       started = 1'b0;
       next_block = {$urandom, $urandom, ($urandom % 2 == 0) ? 2'b01 : 2'b10};
+      // Make the header invalid when asked
+      if (lane_bad_headers[LANE] > 0) begin
+        next_block[1:0] = lane_bad_headers[LANE][0] ? 2'b11 : 2'b00;
+        lane_bad_headers[LANE]--;
+        lane_injected_headers[LANE]++;
+      end
       next_valid = 1'b1;
       return;
     end
@@ -99,13 +105,13 @@ module xcdr_tb_lane_tx #(
       cycle_valid = 1'b1;
     end
 
-    // Hold the lane without losing a block, and send the held blocks in later spare slots
+    // Hold the lane without losing a block, and send the held blocks in spare slots after the hold
     if (cycle_valid && lane_pause_cycles[LANE] > 0) begin
       lane_pause_cycles[LANE]--;
       pause_debt++;
       return;
     end
-    if (!cycle_valid && pause_debt > 0) begin
+    if (!cycle_valid && pause_debt > 0 && lane_pause_cycles[LANE] == 0) begin
       pause_debt--;
       cycle_valid = 1'b1;
     end
@@ -115,6 +121,7 @@ module xcdr_tb_lane_tx #(
 
     // Pick a marker or the next stream block of this lane
     stream_position = -1;
+    data_index = -1;
     if (lane_mode[LANE] == TX_QUAD && lane_index % lane_marker_period[LANE] == 0) begin
       value = marker_block(lane_logical[LANE], lane_index / lane_marker_period[LANE]);
       next_marker = lane_index / lane_marker_period[LANE];
@@ -169,6 +176,9 @@ module xcdr_tb_lane_tx #(
     next_valid = 1'b1;
     next_position = stream_position;
     lane_last_position[LANE] = stream_position;
+    if (data_index >= 0) begin
+      lane_last_column[LANE] = data_index;
+    end
   endtask
 
   always @(posedge clock) begin

@@ -101,6 +101,7 @@ package xcdr_tb_pkg;
   int lane_marker_number [4] = '{-1, -1, -1, -1};
   real lane_marker_ns [4][64];
   int lane_last_position [4] = '{-1, -1, -1, -1};
+  int lane_last_column [4] = '{-1, -1, -1, -1};
   int lane_resume_position [4] = '{-1, -1, -1, -1};
 
   // Word transmitter controls
