@@ -395,3 +395,28 @@ plan's 170 ps for the rest of the tree would leave about 110 ps between the
 port buffer's output and the flag flops for the 110 um to the register file
 channel, the flag gate and a bank of 384 flops; the built tree spends 185 ps
 there, 83 ps of it in the three levels below the gate.
+
+Detailed routing
+----------------
+
+In the next session the flow's detailed routing stage ran from run 15's
+global-routed database (commit ``628ef0c``'s flow, with
+``XCDR_CLOCK_GATE_SPAN=140``, 12 threads, 3 h 40 min, peak 22.6 GB). It
+stopped at the flow's limit of 30 passes with 7 violations:
+
+.. code-block:: text
+
+   27441 7174 6458 1976 1164 817 490 398 361 332 325 223 156 127 117
+   99 99 99 70 30 19 16 16 16 16 16 11 11 7 7      (violations after each pass)
+
+   Viol/Layer          M2     M3     V4
+   CutSpcTbl            0      0      1
+   EOL                  1      0      0
+   Metal Spacing        0      2      0
+   eolKeepOut           3      0      0
+   Total wire length = 419732 um.
+   Total number of vias = 602166.
+
+Run 11's routing, at 8 threads, took 5 h 10 min and also stopped at 30
+passes, with 2 violations. The ECO stage, with the clock cells' swap in its
+first pass, then started on this database.

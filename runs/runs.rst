@@ -216,14 +216,16 @@ standard cells and taps, without the 3,933 um2 of macros.
      - 7,522 (sign-off's cell area)
    * - 15
      - ``9569f2c`` with ``XCDR_CLOCK_GATE_SPAN=140``, from run 11's
-       placement
+       placement; detailed routing with ``628ef0c``'s flow
      - global routing, with copies of wide clock gates and no dummy loads
-       in the clock tree stage
+       in the clock tree stage; detailed routing (30 passes, 3 h 40 min at
+       12 threads); ECO stage started
      - +0.20 at global routing
      - 0
      - repaired at global routing, 2,975 + 565 hold buffers
      - none (28% of resources)
-     - not routed
+     - 7 after detailed routing (2 M3 spacing, 4 M2 end-of-line, 1 V4
+       cut spacing)
      - not read
      - 7,605 with taps
 
@@ -262,4 +264,5 @@ Records
   global routing identical, the ECO stage's router on it and the sign-off
   run on the result
 * ``run15_gate_copies.rst``: the causes of core_clk's skew and insertion,
-  copies of wide clock gates in trials and in run 15, to global routing
+  copies of wide clock gates in trials and in run 15, SLVT clock cells,
+  and run 15's detailed routing
