@@ -418,5 +418,27 @@ stopped at the flow's limit of 30 passes with 7 violations:
    Total number of vias = 602166.
 
 Run 11's routing, at 8 threads, took 5 h 10 min and also stopped at 30
-passes, with 2 violations. The ECO stage, with the clock cells' swap in its
-first pass, then started on this database.
+passes, with 2 violations. ``make utilization`` on the routed database read
+7,605 um2 of cells and taps, 55.8% of the L, as at global routing.
+
+The ECO stage, with the clock cells' swap in its first pass, then started
+on this database (``make final NUM_CORES=12``). Its first pass read, on the
+extracted wires with 679 clock cells swapped to SLVT:
+
+.. code-block:: text
+
+   ECO: 679 clock tree cells swapped to their SLVT twins
+   ECO: routed worst setup slack -33.6 ps, hold slack -2.5 ps
+   ECO: 6 signal nets in the router's remaining violations
+   ECO: 35 clock pins over 60.0 ps, 401 pins over their maximum transition
+   ECO: after the clock and port repair, setup slack -24.1 ps, hold slack -10.9 ps
+   ECO: 58 cells added or resized, none of a don't-use master
+   ECO: 119 nets to route again
+
+Slew repair inserted 34 buffers in 28 nets, hold repair 9 buffers and setup
+repair 1 (worst setup +6.4 ps and hold +3.0 ps on the session's estimates).
+The router's first attempt stopped on a pin without an access point
+(DRT-1231, ``u_lane_merge/g_window[5].stored[93]``), and make started the
+second attempt, with the wires around that cell dropped, unaided. Its
+router read 4,948, 1,457 and 1,159 violations after its first three passes
+when this record was written.
