@@ -440,5 +440,10 @@ repair 1 (worst setup +6.4 ps and hold +3.0 ps on the session's estimates).
 The router's first attempt stopped on a pin without an access point
 (DRT-1231, ``u_lane_merge/g_window[5].stored[93]``), and make started the
 second attempt, with the wires around that cell dropped, unaided. Its
-router read 4,948, 1,457 and 1,159 violations after its first three passes
-when this record was written.
+router went 4,948, 1,457, 1,159, 427, 377, 290, 262, 244, 223, 172 and 124
+violations in its first 11 passes (about 2 h 10 min), the later passes
+taking about 10 minutes each, as run 14's first pass did. At that rate the
+pass does not end before the working session does, which stops it. The
+next session runs the pass again from the routed database, with that cell
+given in ``XCDR_ECO_DROP_INSTS`` from the start, as run 14's continuation
+did.
