@@ -439,11 +439,14 @@ Slew repair inserted 34 buffers in 28 nets, hold repair 9 buffers and setup
 repair 1 (worst setup +6.4 ps and hold +3.0 ps on the session's estimates).
 The router's first attempt stopped on a pin without an access point
 (DRT-1231, ``u_lane_merge/g_window[5].stored[93]``), and make started the
-second attempt, with the wires around that cell dropped, unaided. Its
+second attempt, with the wires around that cell dropped, unaided. That
+attempt stopped on another such pin
+(``g_lane[0].u_ebuf_write/ram_write_data[42]``, 196 nets dropped around
+both cells in all), and the third attempt routed. Its
 router went 4,948, 1,457, 1,159, 427, 377, 290, 262, 244, 223, 172 and 124
-violations in its first 11 passes (about 2 h 10 min), the later passes
+violations in its first 11 passes (about 1 h 45 min), the later passes
 taking about 10 minutes each, as run 14's first pass did. At that rate the
-pass does not end before the working session does, which stops it. The
-next session runs the pass again from the routed database, with that cell
+pass did not end before the working session did, which stopped it. The
+next session ran the pass again from the routed database, with both cells
 given in ``XCDR_ECO_DROP_INSTS`` from the start, as run 14's continuation
 did.
