@@ -450,3 +450,29 @@ pass did not end before the working session did, which stopped it. The
 next session ran the pass again from the routed database, with both cells
 given in ``XCDR_ECO_DROP_INSTS`` from the start, as run 14's continuation
 did.
+
+The pass, run again (``XCDR_ECO_DROP_INSTS`` naming both cells, ``make
+final NUM_CORES=12``), repeated the third attempt's figures exactly up to
+its 11th router pass, as a run at a fixed thread count does, and went on:
+
+.. code-block:: text
+
+   4948 1457 1159 427 377 290 262 244 223 172 124 70 60 60 2 2 1 1 1 ...
+   (violations after each router pass; 1 from the 17th to the last)
+
+   Viol/Layer          M3
+   Metal Spacing        1
+   Total wire length = 419908 um.
+   Total number of vias = 603576.
+   [INFO ANT-0002] Found 0 net violations.
+   ECO: repaired worst setup slack 6.4 ps, hold slack -7.6 ps, 17 clock pins over 60 ps, 29 pins over their maximum transition
+
+The router took 2 h 00 min. The pass left one M3 spacing violation, as run
+14's second pass did, and on freshly extracted wires setup +6.4 ps, hold
+-7.6 ps, 17 clock pins over the 60 ps clock slew limit and 29 pins over
+their maximum transition. The second pass then read one net in the
+router's report, added 2 clock buffers, and added or resized 44 cells (89
+nets to route again). The variable ``XCDR_ECO_DROP_INSTS`` given on make's
+command line reaches every pass, so the second pass also dropped the wires
+around the two named cells (205 nets in all), which makes its router's
+first passes longer than the repair alone needs.
