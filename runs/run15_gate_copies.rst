@@ -476,3 +476,29 @@ nets to route again). The variable ``XCDR_ECO_DROP_INSTS`` given on make's
 command line reaches every pass, so the second pass also dropped the wires
 around the two named cells (205 nets in all), which makes its router's
 first passes longer than the repair alone needs.
+
+The project's clock report (``make clock-report``) on a copy of the first
+pass's database and its extracted parasitics (``5_4_eco.spef`` written at
+the end of the pass), while the second pass ran:
+
+.. code-block:: text
+
+     Domain    Sinks Buffered  Earliest (ps)    Latest (ps)  Skew (ps)
+     core_clk   6528     6528          271.4          330.9       59.5     (slow corner)
+     core_clk   6528     6528          185.1          236.6       51.5     (fast corner)
+   FAIL rx_clk0 skew 116.0 ps, limit 80      (slow; 94.3 fast)
+   FAIL rx_clk1 skew 113.3 ps, limit 80      (slow; 94.5 fast)
+   FAIL rx_clk2 skew 126.5 ps, limit 80      (slow; 99.7 fast)
+   FAIL rx_clk3 skew 122.6 ps, limit 80      (slow; 96.7 fast)
+   FAIL rx_clk0 input registers: 108, insertion 132.8 to 135.6 ps, limit 90 at the slow corner
+   FAIL rx_clk1 input registers: 67, insertion 130.2 to 134.9 ps, limit 90 at the slow corner
+   FAIL rx_clk2 input registers: 67, insertion 121.6 to 126.1 ps, limit 90 at the slow corner
+   FAIL rx_clk3 input registers: 67, insertion 131.0 to 133.7 ps, limit 90 at the slow corner
+   PASS utilization of the L is 55.9%, +1.9 points from the 54% target, tolerance 2 points
+
+Both modes read the same. core_clk meets both of its targets on a routed
+layout for the first time: skew 59.5 ps and insertion 330.9 ps at the slow
+corner (run 11: 100.6 and 418.4 ps). The lane insertions (243.6 to 253.6
+ps) pass; the lanes' skew and their input registers still miss, about 10
+ps better than on run 11. These figures are the first pass's; the layout
+that sign-off judges is the one after the last pass.
