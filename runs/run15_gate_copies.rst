@@ -502,3 +502,15 @@ corner (run 11: 100.6 and 418.4 ps). The lane insertions (243.6 to 253.6
 ps) pass; the lanes' skew and their input registers still miss, about 10
 ps better than on run 11. These figures are the first pass's; the layout
 that sign-off judges is the one after the last pass.
+
+The second pass's router went 2,409, 553, 458, 74, 55, 43, 36, 36, 4, 4,
+1, 1 and 0 violations in 13 passes (1 h 06 min), 419,912 um of wire, no
+antenna violation. On freshly extracted wires:
+
+.. code-block:: text
+
+   ECO: repaired worst setup slack 6.3 ps, hold slack -1.7 ps, 0 clock pins over 60 ps, 0 pins over their maximum transition
+
+The third pass found nothing for the router, clock slew or data slew to
+mend; hold repair added or resized 2 cells (4 nets to route again, with the
+206 nets around the two named cells).
