@@ -37,8 +37,11 @@ route:
 # then runs again, up to four attempts in a pass, and drops the wires around
 # the listed cells before it routes. A pass that finds nothing to repair
 # leaves the database as it is. Last, hold misses that remain are met where
-# a cell on the path can take a slower threshold voltage, which changes no
-# wire (eco_swap.tcl).
+# a cell on the path can take a slower threshold voltage, and setup within
+# 10 ps where one can take a faster one, which changes no wire
+# (eco_swap.tcl). When the swaps run again on a database that earlier swaps
+# wrote, its wires are extracted again first, since the swaps read the
+# parasitics only when they are newer than the database.
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/xcdr/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/xcdr/base
 ECO_NO_ACCESS = $(FLOW_REPORTS)/5_4_eco_no_access.txt
@@ -77,7 +80,10 @@ eco: route
 	  [ $(FLOW_RESULTS)/5_route_eco_pass$$pass.done -nt $$done_file ] && redo=1; \
 	done; \
 	if [ $$redo = 1 ]; then \
-	  echo "ECO: threshold swaps for hold"; \
+	  echo "ECO: threshold swaps for hold and setup"; \
+	  if [ $(FLOW_RESULTS)/5_route.odb -nt $(FLOW_RESULTS)/5_4_eco.spef ]; then \
+	    $(FLOW_MAKE) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_swap_extract run || exit 1; \
+	  fi; \
 	  $(FLOW_MAKE) RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap run || exit 1; \
 	  touch $$done_file; \
 	fi
