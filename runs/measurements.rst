@@ -78,6 +78,36 @@ Each script was seen failing on a damaged input:
      - the core reset synchronizer's input tied inactive
      - ``X check: 600 errors in 600 core cycles``
 
+Results on run 15's final layout after the whole ECO stage, three passes and
+the threshold swaps (``make -k measure`` with ``MEASURE_SPEF`` set to the
+finish stage's extracted parasitics, flow commit ``554190b``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - clock report
+     - fails for the lanes at the slow corner: lane skew 113.4 to 126.6 ps
+       (insertion 243.6 to 253.6 ps passes), lane input registers 121.6 to
+       135.6 ps; core_clk passes (skew 59.4 ps, insertion 330.7 ps); at the
+       fast corner core_clk passes (51.7 ps, 236.4 ps) and lane skew is 93.9
+       to 99.8 ps. See ``clock_skew`` and ``lane_input_insertion`` in
+       ``signoff/pending``
+   * - Gray report
+     - passes: spread 62.7 to 84.9 ps and latest bit 456.9 ps at the slow
+       corner, spread 37.2 to 56.1 ps at the fast corner
+   * - SLVT share
+     - passes: 701 of 50,175 cells (1.4%), the clock tree cells
+   * - utilization
+     - passes: 55.9% (cells and taps 7,622 um2, macros 3,933 um2, on an L of
+       20,659 um2), 1.9 points over 54% within the 2-point tolerance
+   * - scan shift
+     - passes: 16 chains, 0 errors in 23,995 checks
+   * - four-state check
+     - passes on the synthesized netlist: no unknown control output in 600
+       core cycles, ``map_valid`` rises in cycle 10
+
 Results on run 11's final layout after the whole ECO stage, both passes and
 the threshold swaps (``make -k measure`` with ``MEASURE_SPEF`` set to the
 finish stage's extracted parasitics, flow commit ``cdbab35``; every figure

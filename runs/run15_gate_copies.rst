@@ -514,3 +514,113 @@ antenna violation. On freshly extracted wires:
 The third pass found nothing for the router, clock slew or data slew to
 mend; hold repair added or resized 2 cells (4 nets to route again, with the
 206 nets around the two named cells).
+
+The third pass's router went 1,930, 352, 309, 58, 46, 5, 5 and 0
+violations (about 40 minutes). On freshly extracted wires it read setup
++6.3 ps and hold +1.9 ps, no clock or data slew miss. The threshold swaps
+then read hold -1.83 ps in their own session and swapped three launching
+flops of the mapper memory's write data from LVT to RVT (hold +2.49 ps,
+setup +6.28 ps), and the flow finished, streamed and extracted the layout.
+
+First sign-off run on run 15
+----------------------------
+
+``signoff run --record -j 11`` on that layout was stopped after 15 minutes,
+once two checks had failed:
+
+.. code-block:: text
+
+   FAIL  lvs          1 of 3 items passed, 167 s
+           fail gds/cells: 116536 cells differ between the GDS and the database: u_fc8_decode/hold9424 (BUFx2_ASAP7_75t_R) is not at its place in the GDS, ...
+   FAIL  slack        41 of 42 items passed, 236 s
+           fail setup/func/SS: -0.00179 ns (at least 0), mgmt_out_ready to u_mgmt/out_data[17]$_SDFFE_PP0P_/D; 2 of 20506 endpoints miss, by 0.001865 ns in all
+
+Every other check that had ended passed: placement, grid, size, structure,
+design, equiv, electrical, parasitics, corners, crossings, macros, routing,
+coverage and bench. Its figures were not recorded.
+
+The GDS lacked every standard cell: the stream step's KLayout technology
+file (``objects/.../klayout.lyt``) names the cell LEFs by paths relative to
+the DEF's folder, and it had been written for the folder in which run 15
+began; in run 15's work folder, one level deeper, those paths missed, and
+KLayout made empty cells with only a warning ("Macro not found in LEF
+file"). A build that starts in its own folder, as ``make`` from a clean
+checkout does, writes the file there. The file was removed so that the
+flow wrote it anew.
+
+The setup miss is an input port path. Sign-off times the management inputs
+from the register nearest core_clk's mean arrival, chosen in a session with
+only the slow corner; its reference register here
+(``u_lane_merge/partial_block[0][123]``) is clocked 40 ps after the
+capturing one. The flow's sessions, with both corners loaded, choose
+another, and read +6.3 ps on the same path. The threshold swaps now also
+meet setup within 10 ps by faster twins (commit ``554190b``, see
+``flow/eco_swap.tcl``); run again on this database, after a new extraction,
+they swapped one buffer on the path from RVT to LVT:
+
+.. code-block:: text
+
+   ECO swap: worst setup slack 6.28 ps, hold slack 2.49 ps
+   ECO swap: hold is met; no hold swap
+   ECO swap: u_mgmt/place6933 from BUFx6f_ASAP7_75t_R to BUFx6f_ASAP7_75t_L; u_mgmt/out_data[17]$_SDFFE_PP0P_/D setup 6.28 to 13.15 ps, worst hold 2.49 ps, through the cell 50.11 ps
+   ECO swap: 1 cells swapped; worst setup slack 13.15 ps, hold slack 2.49 ps
+
+The flow then finished, streamed and extracted the layout again, with the
+technology file written anew (``Macro not found`` no longer in the stream
+step's log).
+
+Sign-off on run 15
+------------------
+
+``signoff run --record -j 14`` on that layout (``runs/signoff_run15.txt``):
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 243 s
+   PASS  lvs          7 of 7 items passed, 322 s
+   PASS  power        7 of 7 items passed, 687 s
+   PASS  clocks       34 of 34 items passed, 746 s
+   PASS  routing      6 of 6 items passed, 1011 s
+   PASS  ir           2 of 2 items passed, 1013 s
+   PASS  gatesim      22 of 22 items passed, 1036 s
+   PASS  drc          3 of 3 items passed, 1102 s
+   PASS  mutants      2 of 2 items passed, 1154 s
+   SIGNOFF PASS xcdr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its recorded figures: setup +5.08 ps, hold +2.49 ps, 57.99 mW, IR drop
+1.03% on VDD and 1.00% on VSS, 419,933 um of wire, 7,516.57 um2 of cell
+area by sign-off's count.
+
+``make -k measure`` on the same layout (``6_final.odb``, ``6_final.v``,
+``6_final.spef``), slow corner (both modes read the same):
+
+.. code-block:: text
+
+   PASS core_clk insertion 330.7 ps, limit 350
+   PASS core_clk skew 59.4 ps, limit 80
+   PASS rx_clk0 insertion 248.4 ps, limit 350
+   FAIL rx_clk0 skew 115.6 ps, limit 80
+   PASS rx_clk1 insertion 243.6 ps, limit 350
+   FAIL rx_clk1 skew 113.4 ps, limit 80
+   PASS rx_clk2 insertion 248.2 ps, limit 350
+   FAIL rx_clk2 skew 126.6 ps, limit 80
+   PASS rx_clk3 insertion 253.6 ps, limit 350
+   FAIL rx_clk3 skew 122.6 ps, limit 80
+   FAIL rx_clk0 input registers: 108, insertion 132.8 to 135.6 ps, limit 90 at the slow corner
+   FAIL rx_clk1 input registers: 67, insertion 130.3 to 134.9 ps, limit 90 at the slow corner
+   FAIL rx_clk2 input registers: 67, insertion 121.6 to 126.1 ps, limit 90 at the slow corner
+   FAIL rx_clk3 input registers: 67, insertion 131.0 to 133.7 ps, limit 90 at the slow corner
+   PASS SLVT cells (*_ASAP7_75t_SL) are 701 of 50175 cells, 1.4%, limit 35%
+   PASS utilization of the L is 55.9%, +1.9 points from the 54% target, tolerance 2 points
+   Scan shift: 0 errors in 23995 checks
+   X check: 0 errors in 600 core cycles
+
+At the fast corner core_clk reads 51.7 ps and 236.4 ps, the lanes' skew
+93.9 to 99.8 ps. The Gray report passes all eight buses: spread 62.7 to
+84.9 ps and latest bit 456.9 ps at the slow corner, spread 37.2 to 56.1 ps
+at the fast corner.
+
+So core_clk meets both of its targets on a signed-off layout, at the
+fourth attempt; the lanes' skew and their input registers stay open. The
+power rose by 0.8 mW over run 11's (57.99 against 57.17 mW), with the SLVT
+clock cells and the gate copies; which share is whose was not measured.

@@ -216,18 +216,21 @@ standard cells and taps, without the 3,933 um2 of macros.
      - 7,522 (sign-off's cell area)
    * - 15
      - ``9569f2c`` with ``XCDR_CLOCK_GATE_SPAN=140``, from run 11's
-       placement; detailed routing with ``628ef0c``'s flow
+       placement; detailed routing with ``628ef0c``'s flow; ECO stage and
+       finish with ``554190b``'s
      - global routing, with copies of wide clock gates and no dummy loads
        in the clock tree stage; detailed routing (30 passes, 3 h 40 min at
-       12 threads); ECO stage started
-     - +0.20 at global routing
+       12 threads); ECO stage: SLVT clock cells, three passes, threshold
+       swaps for hold and setup; finished, streamed, extracted; whole
+       sign-off run (SIGNOFF PASS, 28 checks)
+     - +5.08 after extraction (sign-off)
      - 0
-     - repaired at global routing, 2,975 + 565 hold buffers
+     - +2.49 at the fast corner (sign-off)
      - none (28% of resources)
      - 7 after detailed routing (2 M3 spacing, 4 M2 end-of-line, 1 V4
-       cut spacing)
-     - not read
-     - 7,605 with taps
+       cut spacing); 0 after the ECO stage's second pass
+     - 50,175 (SLVT share count)
+     - 7,622 with taps (7,516.57 by sign-off's count)
 
 Records
 -------
@@ -265,4 +268,4 @@ Records
   run on the result
 * ``run15_gate_copies.rst``: the causes of core_clk's skew and insertion,
   copies of wide clock gates in trials and in run 15, SLVT clock cells,
-  and run 15's detailed routing
+  run 15's detailed routing, ECO stage and sign-off run
