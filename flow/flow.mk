@@ -92,13 +92,14 @@ final: eco
 	$(FLOW_MAKE) finish
 
 # Hand-off views, each corner's Liberty in a session of its own, since with
-# both corners loaded the fast view takes the slow clock-to-output delays
+# both corners loaded the fast view takes the slow clock-to-output delays,
+# and from the final SDC without its driving cells (handoff_views.tcl)
 HANDOFF = $(CURDIR)/build/handoff
 
 handoff: final
 	mkdir -p $(HANDOFF)
 	for corner in slow fast; do \
-	  $(FLOW_MAKE) CORNERS=$$corner do-generate_abstract || exit 1; \
+	  $(FLOW_MAKE) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_$$corner run || exit 1; \
 	  mv $(FLOW_RESULTS)/xcdr_$$corner.lib $(HANDOFF)/ || exit 1; \
 	done
 	cp $(FLOW_RESULTS)/xcdr.lef $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/
