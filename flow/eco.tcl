@@ -358,7 +358,8 @@ global_route -end_incremental
 # point (DRT-1231), on a net that the repair did not touch. The cells of such
 # pins are listed, and the next attempt, which make starts, drops the wires of
 # every net on those cells and on the cells within 1 um of them before it
-# routes. XCDR_ECO_DROP_INSTS names them (separated by white space).
+# routes. XCDR_ECO_NO_ACCESS names the pass's list, and XCDR_ECO_DROP_INSTS
+# the cells already in it (separated by white space).
 proc cell_neighbour_nets {block inst margin} {
   set nets [dict create]
   set box [$inst getBBox]
@@ -428,7 +429,7 @@ if {$failed} {
   if {![llength $cells]} {
     error "ECO: detailed routing stopped ($err)"
   }
-  set no_access [open $::env(REPORTS_DIR)/5_4_eco_no_access.txt a]
+  set no_access [open $::env(XCDR_ECO_NO_ACCESS) a]
   foreach cell $cells {
     puts $no_access $cell
   }

@@ -34,8 +34,9 @@ route:
 # passes read them extracted. Extraction rewrites
 # the routed wires, so it runs in a session of its own. When the router stops
 # on pins without an access point, the stage lists their cells and ends; it
-# then runs again, up to four attempts in a pass, and drops the wires around
-# the listed cells before it routes. A pass that finds nothing to repair
+# then runs again, up to four attempts in a pass and session, and drops the
+# wires around the listed cells before it routes; a later session goes on
+# from the cells that a pass has listed. A pass that finds nothing to repair
 # leaves the database as it is. Last, hold misses that remain are met where
 # a cell on the path can take a slower threshold voltage, and setup within
 # 10 ps where one can take a faster one, which changes no wire
@@ -44,7 +45,11 @@ route:
 # parasitics only when they are newer than the database.
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/xcdr/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/xcdr/base
-ECO_NO_ACCESS = $(FLOW_REPORTS)/5_4_eco_no_access.txt
+# Cells of pins that a pass's router found without an access point, one list
+# a pass. A list newer than the pass's input (5_route.odb, which only a
+# finished pass or the routing stage writes) belongs to an unfinished pass,
+# so a pass that a stopped session left goes on from its cells.
+ECO_NO_ACCESS = $(FLOW_REPORTS)/5_4_eco_no_access
 # A third pass reroutes what the second leaves: on run 14 the second pass's
 # router ended on one M3 spacing violation, which a third pass cleared in 6
 # router passes (53 min)
@@ -57,13 +62,18 @@ eco: route
 	  if [ $$pass = 1 ]; then stem=5_4_eco; else stem=5_4_eco_pass$$pass; fi; \
 	  echo "ECO: pass $$pass"; \
 	  $(FLOW_MAKE) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=$${stem}_extract run || exit 1; \
-	  rm -f $(ECO_NO_ACCESS) $(FLOW_REPORTS)/5_4_eco_rerouted.txt; \
-	  touch $(ECO_NO_ACCESS); \
-	  attempt=1; listed=0; \
-	  until XCDR_ECO_PASS=$$pass XCDR_ECO_DROP_INSTS="$${XCDR_ECO_DROP_INSTS:-} $$(cat $(ECO_NO_ACCESS))" \
+	  rm -f $(FLOW_REPORTS)/5_4_eco_rerouted.txt; \
+	  list=$(ECO_NO_ACCESS)_pass$$pass.txt; \
+	  if [ -f $$list ] && [ $$list -nt $(FLOW_RESULTS)/5_route.odb ]; then \
+	    echo "ECO: pass $$pass goes on from the cells listed by its earlier attempts:" $$(cat $$list); \
+	  else \
+	    rm -f $$list; touch $$list; \
+	  fi; \
+	  attempt=1; listed=$$(wc -l < $$list); \
+	  until XCDR_ECO_PASS=$$pass XCDR_ECO_NO_ACCESS=$$list XCDR_ECO_DROP_INSTS="$$(cat $$list)" \
 	    $(FLOW_MAKE) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$$stem run; do \
 	    cp $(FLOW_LOGS)/$$stem.log $(FLOW_LOGS)/$${stem}_attempt$$attempt.log; \
-	    now=$$(wc -l < $(ECO_NO_ACCESS)); \
+	    now=$$(wc -l < $$list); \
 	    if [ $$attempt -ge 4 ] || [ $$now -le $$listed ]; then exit 1; fi; \
 	    listed=$$now; \
 	    attempt=$$((attempt + 1)); \
