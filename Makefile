@@ -3,7 +3,7 @@
 NUM_CORES ?= 4
 SIGNOFF_CONFIG = signoff/xcdr.toml
 
-.PHONY: all bench ci ci-function ci-flow early model signoff
+.PHONY: all bench ci ci-function ci-flow early eco-resume-test model signoff
 
 all: place
 
@@ -26,7 +26,11 @@ signoff: final
 	exit $$status
 
 # Continuous integration
-ci: ci-function ci-flow
+ci: eco-resume-test ci-function ci-flow
+
+# The ECO stage's make logic, with a stub in place of the flow
+eco-resume-test:
+	sh scripts/eco_resume_test.sh
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/function

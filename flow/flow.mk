@@ -70,8 +70,8 @@ eco: route
 	    rm -f $$list; touch $$list; \
 	  fi; \
 	  attempt=1; listed=$$(wc -l < $$list); \
-	  until XCDR_ECO_PASS=$$pass XCDR_ECO_NO_ACCESS=$$list XCDR_ECO_DROP_INSTS="$$(cat $$list)" \
-	    $(FLOW_MAKE) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$$stem run; do \
+	  until $(FLOW_MAKE) XCDR_ECO_PASS=$$pass XCDR_ECO_NO_ACCESS=$$list XCDR_ECO_DROP_INSTS="$$(tr '\n' ' ' < $$list)" \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$$stem run; do \
 	    cp $(FLOW_LOGS)/$$stem.log $(FLOW_LOGS)/$${stem}_attempt$$attempt.log; \
 	    now=$$(wc -l < $$list); \
 	    if [ $$attempt -ge 4 ] || [ $$now -le $$listed ]; then exit 1; fi; \
