@@ -851,4 +851,9 @@ Threshold voltage
 
 Synthesis and placement use LVT and RVT cells, LVT first, so flops and clock
 buffers are LVT. SLVT cells are allowed only in the timing repair after the
-clock tree, which holds them to 35% of the cells.
+clock tree, which holds them to 35% of the cells, and in the clock trees
+once they are routed: the ECO stage's first pass swaps every clock buffer
+and clock gate for its SLVT variant, which has the same outline and pins,
+so that core_clk meets its insertion limit. The SLVT share counts those
+cells. The ECO stage's threshold swaps then move single cells on hold or
+setup misses to a slower or faster threshold voltage.

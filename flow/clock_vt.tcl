@@ -5,7 +5,7 @@
 # at the slow corner, against the 350 ps that the specification allows, and
 # in trials the tree builder's own options did not shorten it (see run 15's
 # record). Each ASAP7 cell has the same outline and pins at every threshold
-# voltage, so the clock cells can take their SLVT twins on the routed
+# voltage, so the clock cells can take their SLVT variants on the routed
 # database without a new wire. On run 15's global-routed database
 # (parasitics estimated from placement, slow corner) this brought core_clk
 # from 319.0-364.4 ps to 277.8-317.4 ps and the lanes' latest registers from
@@ -54,7 +54,7 @@ proc clock_tree_cells {block ports} {
   return $cells
 }
 
-# Swap every LVT or RVT clock tree cell for its SLVT twin; returns the number
+# Swap every LVT or RVT clock tree cell for its SLVT variant; returns the number
 # of cells swapped. A cell already at SLVT stays as it is, so a second call
 # swaps nothing.
 proc swap_clock_cells_to_slvt {block ports} {
@@ -62,13 +62,13 @@ proc swap_clock_cells_to_slvt {block ports} {
   set swapped 0
   foreach inst [clock_tree_cells $block $ports] {
     set name [[$inst getMaster] getName]
-    if {![regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL twin]} continue
-    set master [$db findMaster $twin]
+    if {![regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL variant]} continue
+    set master [$db findMaster $variant]
     if {$master eq "NULL"} {
-      error "Clock VT: no SLVT twin $twin of [$inst getName] ($name)"
+      error "Clock VT: no SLVT variant $variant of [$inst getName] ($name)"
     }
     if {![$inst swapMaster $master]} {
-      error "Clock VT: [$inst getName] did not take $twin"
+      error "Clock VT: [$inst getName] did not take $variant"
     }
     incr swapped
   }

@@ -29,7 +29,7 @@ export XCDR_SLVT_CELLS = *_ASAP7_75t_SL
 export XCDR_SLVT_MAX_SHARE = 0.35
 
 # The platform assigns DONT_USE_CELLS after this file, so override it. DFFHQx4
-# has no scan twin, so every flop maps to DFFHQN and can become an SDFH.
+# has no scan equivalent, so every flop maps to DFFHQN and can become an SDFH.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* $(XCDR_SLVT_CELLS)
 
 # Macros

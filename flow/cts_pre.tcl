@@ -140,7 +140,7 @@ dict for {lane pins} $::input_register_pins {
 
 # Tree settings
 # Clock buffers are LVT, the largest at the upper levels (the ECO stage swaps
-# them and the clock gates for their SLVT twins on the routed database, see
+# them and the clock gates for their SLVT variants on the routed database, see
 # clock_vt.tcl). Clusters of up to 40
 # sinks within 60 um save a level against the builder's default and gave
 # 52 ps of core_clk skew against 77 ps with clusters of 24. The upper half of

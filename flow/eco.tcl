@@ -17,7 +17,7 @@ foreach corner {slow fast} {
 # the layout will have. After the first pass there is nothing left to swap.
 source [file join $::env(XCDR_FLOW) clock_vt.tcl]
 set clock_cells_swapped [swap_clock_cells_to_slvt $block {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
-puts "ECO: $clock_cells_swapped clock tree cells swapped to their SLVT twins"
+puts "ECO: $clock_cells_swapped clock tree cells swapped to their SLVT variants"
 
 # Read the misses
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]

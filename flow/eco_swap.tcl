@@ -2,7 +2,7 @@
 #
 # The ASAP7 cells of one function and size have the same outline and pins at
 # every threshold voltage (SLVT, LVT, RVT); only the implant layers differ. A
-# cell on a path that is swapped for a twin therefore changes no wire, and
+# cell on a path that is swapped for a variant therefore changes no wire, and
 # the router need not run again. This stage runs after the ECO passes, on the
 # parasitics that the last of them extracted from the routed database.
 #
@@ -56,7 +56,7 @@ set hold_first [worst_ps min]
 set setup_floor [expr {min($setup_first, 2.0)}]
 puts [format "ECO swap: worst setup slack %.2f ps, hold slack %.2f ps" $setup_first $hold_first]
 
-# The slower twin of a master, or "" where there is none
+# The slower variant of a master, or "" where there is none
 proc slower_master {name} {
   foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
     if {[string match *$from $name]} {
@@ -66,7 +66,7 @@ proc slower_master {name} {
   return ""
 }
 
-# The faster twin of a master, or "" where there is none
+# The faster variant of a master, or "" where there is none
 proc faster_master {name} {
   foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
     if {[string match *$from $name]} {
@@ -147,7 +147,7 @@ set swaps {}
 set unmended {}
 set tried [dict create]
 set report [open $::env(REPORTS_DIR)/5_4_eco_swaps.txt w]
-puts $report "# Cells swapped for another threshold voltage by the ECO stage: cell, old master, new master, endpoint, its hold (slower twin) or setup (faster twin) slack before and after (ps)"
+puts $report "# Cells swapped for another threshold voltage by the ECO stage: cell, old master, new master, endpoint, its hold (slower variant) or setup (faster variant) slack before and after (ps)"
 if {$hold_first >= 0} {
   puts "ECO swap: hold is met; no hold swap"
 }

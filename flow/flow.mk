@@ -29,7 +29,7 @@ route:
 
 # Repair the last violations on the routed database, in three passes for
 # each routing. The first pass begins by swapping the clock tree cells for
-# their SLVT twins (clock_vt.tcl), which changes no wire. Nets that the first
+# their SLVT variants (clock_vt.tcl), which changes no wire. Nets that the first
 # pass changes are repaired on estimates from placement, and the later
 # passes read them extracted. Extraction rewrites
 # the routed wires, so it runs in a session of its own. When the router stops

@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
   }
   set scan_master [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$voltage]
   if {$scan_master eq "NULL"} {
-    error "Scan: no scan twin for $master of [$inst getName]"
+    error "Scan: no scan equivalent for $master of [$inst getName]"
   }
   set name [$inst getName]
   set module [$inst getModule]

@@ -185,8 +185,8 @@ The passes cannot mend a fraction of a picosecond without routing again, so
 the stage got a last step (``flow/eco_swap.tcl``, flow commit ``cdbab35``,
 12 threads). It reads the routed database with the last pass's extracted
 wires and, for each endpoint under 2 ps of hold, worst first, swaps a cell of
-the path's data part for its slower threshold twin (SLVT to LVT, LVT to
-RVT). The ASAP7 twins share outline and pins; only the implant layers
+the path's data part for its slower threshold variant (SLVT to LVT, LVT to
+RVT). The ASAP7 variants share outline and pins; only the implant layers
 differ, so no wire changes. A swap is kept only where the endpoint's hold
 rises, the worst hold does not fall, setup through the cell keeps 10 ps and
 the worst setup stays at least at the lower of its first value and 2 ps.

@@ -1,5 +1,5 @@
-Run 15: copies of wide clock gates, to global routing
-=====================================================
+Run 15: copies of wide clock gates and SLVT clock cells, to sign-off
+====================================================================
 
 Run 11's core_clk tree missed both of its targets: 100.6 ps of skew and
 418.4 ps of insertion at the slow corner, extracted (run 10's tree stage
@@ -238,8 +238,10 @@ include taps):
 
 A span of 140 um splits only the mapper buffer's gates (the lane merge
 windows, 139 um wide and high together, stay whole) and, without dummy
-loads, costs 30.6 um2 over run 10's tree. The flow's configuration now
-drops dummy loads whenever ``XCDR_CLOCK_GATE_SPAN`` is set.
+loads, costs 30.6 um2 over run 10's tree. The flow's configuration then
+dropped dummy loads whenever ``XCDR_CLOCK_GATE_SPAN`` was set. It has since
+made the copies the default, with a span of 140 um and no dummy loads;
+``XCDR_CLOCK_GATE_SPAN=0`` turns both off.
 
 Run 15: span 140 um, no dummy loads, to global routing
 -----------------------------------------------------
@@ -293,27 +295,26 @@ enable logic, into groups of 90 um (``XCDR_CLOCK_GATE_IN_PLACE_SPAN=90``,
 320.8 to 386.0 ps (skew 65.2 ps) at the slow corner. It was stopped in
 global routing.
 
-Run 15 has not been routed in detail. At the ECO stage's growth on run 11
+At this point run 15 had not been routed in detail. At the ECO stage's growth on run 11
 (about 40 um2) it would end near 7,645 um2, 56.0% of the L, at the edge of
 the utilization tolerance, and its insertion stays 14.4 ps over 350 ps on
 estimated parasitics (run 11's routed figure was 1.1 ps under its estimate).
-Its global-routed database is kept in the work folder for the next
-session's detailed routing.
+Its global-routed database was kept for detailed routing (below).
 
 Clock cells at SLVT
 -------------------
 
 After the gate copies, core_clk's earliest register still read 319.0 ps:
-the floor of the tree, built of LVT buffers (``BUFx24``, ``BUFx16f``,
+the earliest arrival that the tree reaches, built of LVT buffers (``BUFx24``, ``BUFx16f``,
 ``BUFx12f``, ``BUFx4``) and LVT clock gates (``ICGx4``). Each ASAP7 cell has
 the same outline and pins at every threshold voltage (the LEF macros differ
 only in the implant layers of their obstructions), so the clock cells can
-take their SLVT twins on a routed database without a new wire.
+take their SLVT variants on a routed database without a new wire.
 ``flow/clock_vt.tcl`` finds the cells by following each clock port's net
 through buffers, inverters and clock gates' clock inputs, and swaps each LVT
-or RVT cell for its SLVT twin.
+or RVT cell for its SLVT variant.
 
-On run 15's global-routed database (a session at 2 threads, slow corner,
+On run 15's global-routed database (an OpenROAD session at 2 threads, slow corner,
 parasitics estimated from placement, so its slacks differ from the global
 router's) the swap of 679 cells read:
 
@@ -362,12 +363,12 @@ drop. Layout, routing, DRC and LVS were not run, since no GDS was streamed
 from the swapped database.
 
 The swap alone leaves core_clk 18 ps over its insertion limit and 10 ps over
-its skew limit on run 11's tree; with run 15's gate copies it is expected to
-meet both, which run 15's routed layout is to show. The ECO stage's first
-pass now begins with the swap (``flow/eco.tcl``). The plan keeps SLVT to
+its skew limit on run 11's tree. With run 15's gate copies it met both on
+run 15's final layout (below). The ECO stage's first
+pass now begins with the swap (``flow/eco.tcl``). The specification keeps SLVT to
 timing repair; the swap repairs the clock insertion miss at the ECO stage,
 and the SLVT share counts the swapped cells. The lane targets stay missed:
-the lanes' latest registers still read 240 to 252 ps where the plan's
+the lanes' latest registers still read 240 to 252 ps where the specification's
 tree stays under 170 ps.
 
 Where the lane trees' time goes, with SLVT clock cells (the same session on
@@ -391,7 +392,7 @@ at each pin of the latest and earliest register's clock path):
   buffer.
 
 Without the delay buffer the input registers would read about 90 ps. The
-plan's 170 ps for the rest of the tree would leave about 110 ps between the
+specification's 170 ps for the rest of the tree would leave about 110 ps between the
 port buffer's output and the flag flops for the 110 um to the register file
 channel, the flag gate and a bank of 384 flops; the built tree spends 185 ps
 there, 83 ps of it in the three levels below the gate.
@@ -399,7 +400,7 @@ there, 83 ps of it in the three levels below the gate.
 Detailed routing
 ----------------
 
-In the next session the flow's detailed routing stage ran from run 15's
+The flow's detailed routing stage then ran from run 15's
 global-routed database (commit ``628ef0c``'s flow, with
 ``XCDR_CLOCK_GATE_SPAN=140``, 12 threads, 3 h 40 min, peak 22.6 GB). It
 stopped at the flow's limit of 30 passes with 7 violations:
@@ -445,9 +446,9 @@ attempt stopped on another such pin
 both cells in all), and the third attempt routed. Its
 router went 4,948, 1,457, 1,159, 427, 377, 290, 262, 244, 223, 172 and 124
 violations in its first 11 passes (about 1 h 45 min), the later passes
-taking about 10 minutes each, as run 14's first pass did. At that rate the
-pass did not end before the working session did, which stopped it. The
-next session ran the pass again from the routed database, with both cells
+taking about 10 minutes each, as run 14's first pass did. The run was
+stopped there, before the pass ended. The pass was then run again from the
+routed database, with both cells
 given in ``XCDR_ECO_DROP_INSTS`` from the start, as run 14's continuation
 did.
 
@@ -512,13 +513,15 @@ antenna violation. On freshly extracted wires:
    ECO: repaired worst setup slack 6.3 ps, hold slack -1.7 ps, 0 clock pins over 60 ps, 0 pins over their maximum transition
 
 The third pass found nothing for the router, clock slew or data slew to
-mend; hold repair added or resized 2 cells (4 nets to route again, with the
+repair; hold repair added or resized 2 cells (4 nets to route again, with the
 206 nets around the two named cells).
 
 The third pass's router went 1,930, 352, 309, 58, 46, 5, 5 and 0
 violations (about 40 minutes). On freshly extracted wires it read setup
 +6.3 ps and hold +1.9 ps, no clock or data slew miss. The threshold swaps
-then read hold -1.83 ps in their own session and swapped three launching
+then read hold -1.83 ps in their own session, on the same database and a
+new extraction of it (the cause of the 3.7 ps between the two readings was
+not looked for; sign-off's reading after the swaps is the one reported) and swapped three launching
 flops of the mapper memory's write data from LVT to RVT (hold +2.49 ps,
 setup +6.28 ps), and the flow finished, streamed and extracted the layout.
 
@@ -554,7 +557,7 @@ only the slow corner; its reference register here
 (``u_lane_merge/partial_block[0][123]``) is clocked 40 ps after the
 capturing one. The flow's sessions, with both corners loaded, choose
 another, and read +6.3 ps on the same path. The threshold swaps now also
-meet setup within 10 ps by faster twins (commit ``554190b``, see
+meet setup within 10 ps by faster variants (commit ``554190b``, see
 ``flow/eco_swap.tcl``); run again on this database, after a new extraction,
 they swapped one buffer on the path from RVT to LVT:
 
@@ -624,3 +627,42 @@ So core_clk meets both of its targets on a signed-off layout, at the
 fourth attempt; the lanes' skew and their input registers stay open. The
 power rose by 0.8 mW over run 11's (57.99 against 57.17 mW), with the SLVT
 clock cells and the gate copies; which share is whose was not measured.
+
+Hand-off views
+--------------
+
+``make handoff`` (commit ``419c115``, 2 threads, 2 min 37 s) wrote the
+hand-off views from run 15's final layout: GDS, abstract LEF, netlist,
+SPEF, the constraints of both modes and a Liberty view for each corner. The
+Liberty views are written by ``flow/handoff_views.tcl``, one corner to an
+OpenROAD session, from the final SDC without its 372 ``set_driving_cell``
+lines. The views that the flow's stock abstract step had written before,
+from the SDC with its driving cells, were compared with them arc by arc
+(the largest table value of each arc, new minus old):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs
+     - Slow corner (ps)
+     - Fast corner (ps)
+   * - clock tree paths, 5 clock ports (minimum and maximum)
+     - -15.0 to -11.5
+     - -6.9 to -5.6
+   * - clock to output, 308 arcs
+     - -15.0 to -14.3
+     - -6.9 to -6.7
+   * - setup at inputs, 370 arcs
+     - -68.4 to +6.0
+     - -22.0 to +3.2
+   * - hold at inputs, 365 arcs
+     - -9.6 to +64.6
+     - -4.6 to +20.6
+
+So the stock views counted each clock port's driving buffer (about 15 ps
+at the slow corner) into the clock paths and every clock-to-output arc,
+and each data port's driving buffer into its setup and hold arcs. A top
+reading them would have seen hold at this block's inputs up to 64.6 ps
+better than it is. Given the unfiltered SDC (a copy of the script whose
+filter matched nothing), the script stopped on its own check: "372 input
+ports still have a driving cell".

@@ -86,7 +86,7 @@ standard cells and taps, without the 3,933 um2 of macros.
    * - 7
      - ``7e23d32``
      - clean rebuild with the pins on the tracks, detailed routing (not
-       converged when the session ended)
+       converged when the run was stopped)
      - -12.3 at global routing (``map_ready`` to the skid clock gate's
        enable)
      - -0.01
@@ -109,7 +109,7 @@ standard cells and taps, without the 3,933 um2 of macros.
    * - 9
      - ``99669dd``
      - detailed routing, one short left from the 22nd pass on; no ECO stage,
-       finish or sign-off in its session
+       finish or sign-off before it was stopped
      - +1.45 at global routing
      - 0
      - repaired at global routing, 5,008 + 973 hold buffers
@@ -132,7 +132,7 @@ standard cells and taps, without the 3,933 um2 of macros.
    * - 11
      - ``1dfe5e6`` from run 10's global routing
      - detailed routing stopped at its 30th pass with 2 violations; finished
-       without the ECO stage (which did not end in the session), streamed,
+       without the ECO stage (which did not end before the run was stopped), streamed,
        extracted; whole sign-off run
      - -20.6 after extraction (mapper buffer output register); -29.7 in
        shift mode
@@ -216,8 +216,8 @@ standard cells and taps, without the 3,933 um2 of macros.
      - 7,522 (sign-off's cell area)
    * - 15
      - ``9569f2c`` with ``XCDR_CLOCK_GATE_SPAN=140``, from run 11's
-       placement; detailed routing with ``628ef0c``'s flow; ECO stage and
-       finish with ``554190b``'s
+       placement; detailed routing with ``628ef0c``'s flow; ECO passes with
+       ``5d57146``'s; threshold swaps and finish with ``554190b``'s
      - global routing, with copies of wide clock gates and no dummy loads
        in the clock tree stage; detailed routing (30 passes, 3 h 40 min at
        12 threads); ECO stage: SLVT clock cells, three passes, threshold
@@ -226,11 +226,116 @@ standard cells and taps, without the 3,933 um2 of macros.
      - +5.08 after extraction (sign-off)
      - 0
      - +2.49 at the fast corner (sign-off)
-     - none (28% of resources)
+     - none (27.86% of resources in the global router's report)
      - 7 after detailed routing (2 M3 spacing, 4 M2 end-of-line, 1 V4
        cut spacing); 0 after the ECO stage's second pass
      - 50,175 (SLVT share count)
      - 7,622 with taps (7,516.57 by sign-off's count)
+
+   * - 16
+     - ``7cfac0b`` from a clean checkout, ``make signoff NUM_CORES=12``
+     - synthesis to global routing, identical to run 15's databases;
+       detailed routing, ECO stage and sign-off in progress
+     - +0.20 at global routing (as run 15)
+     - 0
+     - repaired at global routing, 565 hold buffers (as run 15)
+     - none (as run 15)
+     - in progress
+     - as run 15 at global routing
+     - as run 15 at global routing
+
+How the runs went
+-----------------
+
+Earlier runs: run 8 (``8ca9163``) was the first routed layout, with lane 1's
+receiver miswired by the scan reorder (since fixed); run 9 did not finish
+detailed routing; run 10 took the clock tree stage's clock steps to global
+routing. Their records are listed below.
+
+Run 11 (record ``run11_route.rst``) routed run 10's clock trees and
+global routing in detail; the router stopped at its 30th pass with two M3
+spacing violations. The ECO stage then repaired the routed database
+(``run11_eco.rst``) in two passes and a last step: the first pass
+(attempt 5, flow commit ``edf8382``) repaired clock slew, data slew, hold
+and setup and routed 294 nets again; the second (commit ``5fd5301``) read
+the first's changes extracted, buffered the ``test_mode`` port, added hold
+buffers and routed 411 nets again. Both routed clean. The second pass left
+hold 0.6 ps short at one endpoint, the mapper memory's write data bit 4. The
+last step (commit ``cdbab35``) swapped the two launching flops of that
+memory's worst hold paths from LVT to their RVT variants, which have the same
+outline and pins, so no wire changed: hold went from -0.6 ps to +2.4 ps and
+setup stayed at +3.8 ps. The ECO stage's first pass now also buffers slow
+input ports, which it did not yet do on run 11.
+
+The first pass succeeded at its fifth attempt. The routers of attempts 1
+to 3 lost a pin's access point (DRT-1231); attempt 4 routed clean, but its
+layout read setup -95.8 ps and hold -17.1 ps because repair had used weak
+SLVT cells and had read changed nets without wire. Both causes are fixed and
+recorded. The sign-off run after the first pass alone is in
+``signoff_run11_eco1.txt``, and the one after both passes, before the
+threshold swaps (hold -0.6 ps), in ``signoff_run11_eco2.txt``.
+
+Run 11's sign-off run passed all 28 checks with setup +3.8 ps, hold
++2.4 ps and 57.2 mW; the project's measurements on it missed clock skew,
+core_clk insertion at the slow corner and the lane input registers.
+
+Run 11's layout (flow commit ``cdbab35``) was signed off with
+SIGNOFF PASS, 28 checks, setup +3.8 ps and hold +2.4 ps
+(``signoff_run11_swap.txt``), but missed core_clk's targets. Run 14, a
+rebuild of run 11 by ``make`` from a clean checkout with run 11's detailed
+routing copied in, also ended in SIGNOFF PASS once a third ECO pass had
+cleared the one spacing violation that its second pass left
+(``run14_clean_rebuild.rst``).
+
+Detailed routing takes 3 to 5 hours, and its last passes stay in the crowded channel between the register
+file columns. Run 12 (``run12_channel.rst``, to global routing) capped
+the channel's density during global placement: the channel fell from 84% to
+69% of its area in cells, but the densest bins moved east of the east
+column. Run 13 (``run13_east.rst``, to global routing) capped the
+channel at 72% and the rows east of the east column at 60%: the densest bin
+fell from 821 to 730 pins per 25 um2 with no new hot spot, for about 490
+more hold buffers and 18 ps less setup slack at global routing. Neither has
+been routed in detail, and the flow's configuration sets neither cap.
+
+The cause of core_clk's misses on run 11's tree: the mapper buffer's write
+entry 1 bank, whose registers spread over 130 um of the L below one clock
+gate, set both ends of the skew, and the output and skid banks, whose gates
+stay beside their enable logic, were the slowest branches, to which the
+tree builder delayed all others. With the gate copies, run 15 read core_clk
+skew 45.4 ps and insertion 364.4 ps at global routing (estimated), and with
+the SLVT clock cells 59.4 ps and 330.7 ps on the final layout (extracted),
+against run 11's 100.6 and 418.4 ps. Its cells and taps take 7,622 um2,
+55.9% of the L.
+
+Run 15 (``run15_gate_copies.rst``) copies wide clock gates at the
+clock tree stage, one copy for each group of registers within 140 um
+(commit ``9569f2c``), and its ECO stage's first pass swaps the clock
+buffers and gates for their SLVT variants, which have the same outline and
+pins, so no wire changes (commit ``7914ac0``). It began from run 11's
+placement. Its detailed routing (3 h 40 min at 12 threads) stopped at the
+flow's 30 passes with 7 violations. The ECO stage's first pass left one
+M3 spacing violation and its second and third routed clean (2 h 00 min,
+1 h 06 min and about 40 minutes of router time), and its threshold swaps met the last hold misses (three flops to RVT) and
+the one setup miss that sign-off saw and the flow did not (one buffer to
+LVT, see the known weaknesses). The first sign-off run on it failed LVS,
+because the stream step's technology file had been written for another
+work folder, and setup by 1.8 ps; both causes are recorded in the run's
+record.
+
+Run 15's sign-off run passed layout, routing with no violation, DRC, LVS,
+grid, constraints, crossings, clocks (clock slew and port registers),
+electrical, slack (setup +5.08 ps, hold +2.49 ps), bench, coverage,
+mutants, gate-level simulation, equivalence of the layout's netlist with
+the synthesised netlist and with the RTL, power (57.99 mW) and static IR
+drop (1.03% on VDD). The project's own measurements on the same layout
+(``make -k measure``, ``measurements.rst``) pass core_clk's skew and
+insertion, the lanes' insertion, the Gray buses, SLVT share (1.4%),
+utilization (55.9%, within its 2-point tolerance over 54%), scan shift and
+four-state checks. The lanes' skew and their input registers miss their
+targets, as they have in every run.
+
+Run 16 (``run16_clean_rebuild.rst``) is ``make signoff`` from a clean
+checkout of commit ``7cfac0b``, which holds run 15's flow.
 
 Records
 -------
@@ -269,3 +374,5 @@ Records
 * ``run15_gate_copies.rst``: the causes of core_clk's skew and insertion,
   copies of wide clock gates in trials and in run 15, SLVT clock cells,
   run 15's detailed routing, ECO stage and sign-off run
+* ``run16_clean_rebuild.rst``: ``make signoff`` from a clean checkout of
+  run 15's flow
