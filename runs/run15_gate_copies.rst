@@ -244,7 +244,7 @@ made the copies the default, with a span of 140 um and no dummy loads;
 ``XCDR_CLOCK_GATE_SPAN=0`` turns both off.
 
 Run 15: span 140 um, no dummy loads, to global routing
------------------------------------------------------
+------------------------------------------------------
 
 The tree stage with ``XCDR_CLOCK_GATE_SPAN=140 XCDR_CLOCK_GATE_MIN_SINKS=8``
 (commit ``9569f2c``'s configuration, which drops dummy loads when the
