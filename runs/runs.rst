@@ -234,13 +234,15 @@ standard cells and taps, without the 3,933 um2 of macros.
 
    * - 16
      - ``7cfac0b`` from a clean checkout, ``make signoff NUM_CORES=12``
-     - synthesis to global routing, identical to run 15's databases;
-       detailed routing, ECO stage and sign-off in progress
+     - synthesis to detailed routing, identical to run 15's databases
+       (detailed routing 3 h 29 min); ECO stage's first pass at its third
+       attempt after two lost access points (run 15's cells); later
+       stages to come
      - +0.20 at global routing (as run 15)
      - 0
      - repaired at global routing, 565 hold buffers (as run 15)
      - none (as run 15)
-     - in progress
+     - 7 after detailed routing (as run 15)
      - as run 15 at global routing
      - as run 15 at global routing
 
