@@ -84,8 +84,9 @@ around the listed cells dropped:
        ``g_lane[0].u_ebuf_write/ram_write_data[42]``, pin SE
    * - 3
      - from 06:42
-     - both cells in the pass's list (``5_4_eco_no_access_pass1.txt``);
-       still routing when this was written
+     - both cells in the pass's list (``5_4_eco_no_access_pass1.txt``),
+       196 nets dropped around them; 4,948 violations after the router's
+       first pass, as in run 15's third attempt; still routing at 07:15
 
 Run 15's third attempt routed, and its pass, run again with both cells
 given from the start, repeated that attempt's figures. If the run stops
