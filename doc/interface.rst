@@ -111,8 +111,9 @@ a time in stream order, with these changes:
 * after a gap in a lane's input (``rxN_valid`` low or ``rx_clkN`` stopped while
   the client went on sending), the first block of that lane can be garbled,
   because the descrambler is self-synchronizing, and its sync header is kept;
-* when the stream is cut (speed change, lane loss), an open frame is ended by
-  one error block and the 257-bit block is completed with idle blocks;
+* when the stream is cut (speed change, lane loss), one error block follows
+  unless the last block passed on was an idle block, and the 257-bit block is
+  completed with idle blocks;
 * outside ``RUN``, idle 257-bit blocks are sent.
 
 After a core reset, ``map_valid`` rises within 20 core cycles and then stays
@@ -136,8 +137,9 @@ Management stream
 -----------------
 
 Both streams transfer a word on each rising edge of ``core_clk`` with valid and
-ready high. ``mgmt_in_ready`` comes from a flop. A request is a header word, followed by one data
-word for a write.
+ready high. ``mgmt_in_ready`` comes from a flop. ``mgmt_out_valid`` does not
+fall, and ``mgmt_out_data`` does not change, until the word is taken. A request
+is a header word, followed by one data word for a write.
 
 .. list-table:: Request header
    :header-rows: 1
@@ -162,22 +164,25 @@ word for a write.
      - ``0x9`` write response, ``0xA`` read response, ``0xF`` error response
    * - 27:24
      - status: 0 done, 1 unknown address, 2 read-only register, 3 unknown
-       opcode, 4 value out of range
+       opcode or request bits 27:24 not zero, 4 value out of range
    * - 23:16
      - tag of the request
    * - 15:0
      - register address of the request
 
-A read response is followed by one data word, which is 0 when the status is not
-0. A request with an unknown opcode, or with bits 27:24 not zero, is one word long
-and gets an error response. Writes to read-only registers and to unknown addresses change
+Write and error responses are one word long. A read response is followed by
+one data word, which is 0 when the status is not 0. A request with an unknown
+opcode, or with bits 27:24 not zero, is one word long and gets an error
+response. Writes to read-only registers and to unknown addresses change
 nothing.
 
 Requests are executed one at a time in order of arrival, and responses leave in
-the same order. A write is complete when its response is sent, so a read of a
-register that follows a write to it returns the new value. A management request
-never waits for a lane: lane settings are held in the core and sent to the lane
-later, and lane status and counters are read from core copies.
+the same order. With ``mgmt_out_ready`` high and no earlier response waiting, a
+response is complete within 4 core cycles of the request's last word. A write
+is complete when its response is sent, so a read of a register that follows a
+write to it returns the new value. A management request never waits for a
+lane: lane settings are held in the core and sent to the lane later, and lane
+status and counters are read from core copies.
 
 Registers
 ---------
@@ -208,7 +213,8 @@ All registers are 32 bits wide. Fields not listed read as 0 and ignore writes.
      - RO
      - 0
      - 2:0 speed in ``RUN`` (0 outside it); 5:4 state: 0 ``FILL``,
-       1 ``CONFIGURE``, 2 ``WAIT_LOCK``, 3 ``RUN``; 8 lanes aligned
+       1 ``CONFIGURE``, 2 ``WAIT_LOCK``, 3 ``RUN``; 8 lanes aligned (128GFC
+       only, 0 at the other speeds)
    * - ``0x0003``
      - ``MARKS``
      - RW
@@ -218,9 +224,9 @@ All registers are 32 bits wide. Fields not listed read as 0 and ignore writes.
      - ``EVENTS``
      - RW1C
      - 0
-     - 0 lane lost, 1 alignment lost, 2 frame closed with an error block; each
-       bit is set by its event and cleared by writing 1; a loss of alignment
-       sets bits 0 and 1
+     - 0 lane lost, 1 alignment error (a read found ``marker_follows`` on
+       some lanes only, which also sets bit 0), 2 frame closed with an error
+       block; each bit is set by its event and cleared by writing 1
    * - ``0x0005``
      - ``LANE_MAP``
      - RO
@@ -230,7 +236,9 @@ All registers are 32 bits wide. Fields not listed read as 0 and ignore writes.
      - ``IDLE_INSERTED``
      - RO
      - 0
-     - idle blocks inserted, counting up and wrapping
+     - idle blocks that the merge inserts in ``RUN`` only, not the idle
+       257-bit blocks sent outside ``RUN`` nor the idle blocks that complete a
+       closing 257-bit block; counts up and wraps
    * - ``0x0007``
      - ``IDLE_DELETED``
      - RO
@@ -241,7 +249,7 @@ All registers are 32 bits wide. Fields not listed read as 0 and ignore writes.
      - RW
      - 0
      - 0 ``invert`` (invert every bit of the block), 1 ``bypass`` (no
-       descrambling)
+       descrambling); both act on 66-bit blocks and have no effect at 8GFC
    * - ``0x0014`` + N
      - ``LANE_STATUS`` N
      - RO
@@ -253,8 +261,9 @@ All registers are 32 bits wide. Fields not listed read as 0 and ignore writes.
      - ``LANE_COUNTERS`` N
      - RO
      - 0
-     - 15:0 header errors (code and disparity errors at 8GFC), 31:16 marker
-       errors; both count up and wrap, and are cleared by a lane reset
+     - 15:0 header errors (words with a code or disparity error at 8GFC),
+       31:16 marker errors; both count up and wrap, and are cleared by a lane
+       reset
 
 Lane status and counters are copies that are renewed at least every 512 core
 cycles while the lane clock runs. After a lane reset the copy shows the cleared

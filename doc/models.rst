@@ -243,8 +243,13 @@ Decisions where the specification is silent:
   in the pipeline. Their entries are released.
 * "No read arrives" means that no read reaches the merge in that cycle. A read
   discarded by an alignment error counts as none.
-* The block before the first block after alignment counts as not idle, so it
-  cannot be deleted.
+* The model clears ``last_idle`` at every alignment, so the block before the
+  first block after alignment counts as not idle and that block is never
+  deleted. This is stricter than the design, in which the last block passed on
+  counts as idle after a core reset or a stream close, so above the high mark
+  an idle first block after alignment is deleted. The merge of the reference
+  model also starts with the last block not idle, and counts it as idle after
+  a close.
 * The room test counts the reads in the address, macro and read data stages
   against the free window entries. An entry that the transcoder takes in the
   same cycle is not counted as free.

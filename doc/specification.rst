@@ -88,14 +88,17 @@ What each reset clears
 A lane reset alone clears that lane's receiver (block lock, descrambler,
 marker state, counters) and the write side of its buffer. Through the buffer
 reset handshake it also flushes the read side of that lane's buffer, and the
-core treats the lane as lost: at 128GFC the lanes lose alignment, the rate
-controller closes an open frame and fills with idle blocks until the lane
-locks and the lanes align again.
+core treats the lane as lost. The rate controller closes an open frame and
+fills with idle blocks until the lane locks and, at 128GFC, the lanes align
+again. A reset of a lane outside the path changes nothing at the output and
+sets no ``EVENTS`` bit.
 
 A core reset alone clears the read side of every buffer, the lane merge, the
 transcoder, the rate controller, the mapper buffer and all management
 registers. Through the handshakes it flushes the write side of every buffer and
-sends the default lane configuration again. The lane receivers keep their lock.
+sends the default lane configuration again. That configuration is off, so the
+lane receivers lose block lock (word sync at 8GFC) and regain it after
+``SPEED`` is written again.
 While the core is in reset ``map_valid`` and ``mgmt_in_ready`` are low and
 ``mgmt_out_valid`` is low.
 
@@ -305,8 +308,10 @@ but not its complements counts as a marker error, and that block is passed on
 as an ordinary control block. A marker whose lane number differs from the one
 before it on the same lane also counts as a marker error, but it is still
 taken as a marker and the lane takes the new number, so that the lane map
-follows a lane that was moved. The lane's ``marker_seen`` status is set
-by a marker and cleared when the lane loses lock or leaves 128GFC.
+follows a lane that was moved. The first marker after a lane reset, a loss
+of lock or a return to 128GFC is never a lane number error. The lane's
+``marker_seen`` status is set by a marker and cleared when the lane loses lock
+or leaves 128GFC.
 
 8GFC decoder
 ~~~~~~~~~~~~
@@ -321,14 +326,15 @@ last two words. Three commas in a row at one offset, with character 0 of a word
 starting at the comma, give word sync at that offset. A comma at any other
 offset drops word sync, moves the alignment to that offset and restarts the
 count at one, so word sync returns at the third ordered set after a comma
-slip. Word sync is lost in no other way. The four
+slip. Word sync is also lost when lane 0 is reset or leaves 8GFC. The four
 aligned characters are decoded by four 8b/10b decoders with the running
 disparity carried from character to character (IEEE Std 802.3, Clause 36.2.4).
 The running disparity starts negative and follows the received characters,
 errored ones included. A character found in neither column of the code table is
 a code violation, and one found only in the other column is a disparity error.
-Either marks the word in error and is counted in the header error counter of
-lane 0 while the decoder has word sync.
+Either marks the word in error. While the decoder has word sync, the header
+error counter of lane 0 counts each word in error once, however many of its
+characters are in error.
 
 Two consecutive decoded words form one block. A word is a data word when all
 four characters are data characters, an ordered set when character 0 is K28.5
@@ -426,7 +432,8 @@ Idle deletion and insertion
 The mapper buffer's fill decides rate adaptation. When it is above the high
 mark, the merge deletes at most one idle block per cycle. A block is deletable
 when it is idle and the block before it in the stream is idle, so the first idle
-of every gap between frames is always kept. The merge tests positions *p* to
+of every gap between frames is always kept. After a core reset or a stream
+close the last block passed on counts as idle. The merge tests positions *p* to
 *p* + 3 of the current read in the same cycle and deletes the first deletable
 one. The read side always steps by one entry per lane, and the merge packs the
 three remaining blocks. A deletion step of five positions would reach only
@@ -573,7 +580,7 @@ garbled, as the descrambler section describes.
 The clock-present detector is a flop in each lane clock that toggles on every
 rx cycle. The core synchronizes it and reports the clock as present while the
 synchronized value changed within the last 32 core cycles. At 8GFC it changes
-every 4.4 core cycles.
+every 5.0 core cycles.
 
 Lane configuration and status
 -----------------------------
