@@ -270,6 +270,7 @@ module xcdr_tb;
     for (int lane = 0; lane < 4; lane++) begin
       lane_first_position[lane] = first;
       lane_logical[lane] = current_logical[lane];
+      lane_move_marker[lane] = -1;
       lane_marker_period[lane] = current_marker_period;
       lane_start_ns[lane] = $realtime + 5.0 + (speed == SPEED_128G ? current_skew_ns[lane] : 0.0);
       lane_restart[lane] = 1'b1;
@@ -571,16 +572,20 @@ module xcdr_tb;
     client_blocks.minimum_data = 12;
     client_blocks.maximum_data = 40;
     client_blocks.ordered_percent = 5;
-    setup_quad('{2, 0, 3, 1}, '{40.0, 155.0, 0.0, 97.0}, 256);
+    setup_quad('{2, 3, 0, 1}, '{40.0, 155.0, 0.0, 97.0}, 256);
     ready_pattern = READY_ALWAYS;
     bring_up(SPEED_128G, "128GFC bring-up");
     check_quad_status("128GFC");
 
-    // Measure latency with empty buffers
+    // Measure latency with empty buffers over several marker rows
+    // The latest lane carries logical lane 3, whose blocks wait longest for the row after them
+    // when a 257-bit block ends there.
     note("latency with the mapper taking every block");
     board.latency_enable = 1'b1;
-    #2000;
+    #6000;
     board.latency_enable = 1'b0;
+    note($sformatf("largest latency %0.2f core cycles at stream position %0d", board.latency_max_ns / period_ns,
+                   board.latency_position));
 
     // Settle at 425 million blocks per second, then measure
     ready_pattern = READY_TWO_OF_FIVE;
@@ -1371,8 +1376,9 @@ module xcdr_tb;
     seen_inserted = board.inserted;
     seen_deleted = board.deleted;
 
-    // Bound both counts by the cycles since the reset, as at most one idle is inserted or deleted a cycle
-    if (inserted > $realtime / period_ns || deleted > $realtime / period_ns) begin
+    // Bound both counts by the cycles since the reset
+    // At most one idle is deleted a cycle, and an insertion adds up to four idle blocks at least two cycles apart.
+    if (inserted > 2.0 * $realtime / period_ns || deleted > $realtime / period_ns) begin
       fail($sformatf("IDLE_INSERTED %0d and IDLE_DELETED %0d after %0.0f core cycles", inserted, deleted, $realtime / period_ns));
     end
   endtask
@@ -1493,8 +1499,9 @@ module xcdr_tb;
     settle_adaptation(inserted, deleted, seen_inserted, seen_deleted);
     management.write(REG_MARKS, {7'd0, 9'd511, 7'd0, 9'd60});
     value = inserted;
+    // Step by a quarter of the distance, as an insertion can add up to four idle blocks every two cycles
     while (value < 32'hFF10) begin
-      cycles(value < 32'hF800 ? 4000 : 60);
+      cycles(value < 32'hFD00 ? int'((32'hFF00 - value) / 4) : 20);
       management.read(REG_IDLE_INSERTED, value);
     end
     compare_adaptation("insertion at 16GFC to 0xFF00", inserted, deleted, seen_inserted, seen_deleted);
@@ -1565,12 +1572,10 @@ module xcdr_tb;
     bring_up(SPEED_128G, "128GFC bring-up");
     #1500;
 
-    // Hold lane 1, the latest, for four cycles at a time; the read side must wait and read no entry early
+    // Lane 1, the latest by 40 ns, stops the reads at each of its gearbox slots; the read side must wait and read no entry early
+    // A longer hold of lane 1 would lose the lane at 128GFC.
     gap_check = 1;
-    for (int pause = 0; pause < 16; pause++) begin
-      lane_pause_cycles[1] = 4;
-      #400;
-    end
+    #6400;
     gap_check = 0;
     management.read_expect(REG_EVENTS, 32'h0, 32'hFFFF_FFFF);
     for (int lane = 0; lane < 4; lane++) begin
@@ -1746,6 +1751,204 @@ module xcdr_tb;
     mapper_stop_ns = $realtime;
   endtask
 
+  // Wait until every lane has passed its last marker by a time, which keeps a fault away from the next marker
+  task automatic wait_after_marker(input real delay_ns);
+    wait_marker_passed();
+    #(delay_ns);
+  endtask
+
+  // One short gap on one lane at 128GFC: blocks lost to rxN_valid low, or to a stopped rx_clkN
+  // The lane is lost at once, so the stream is closed before any read pairs the lane's later
+  // blocks with the other lanes, and no block reaches the mapper out of stream order.
+  task automatic short_gap(input int lane, input int lost_blocks, input real stop_ns);
+    string what;
+    longint closes;
+    longint errors;
+    logic [31:0] value;
+    wait_after_marker(300.0);
+    what = lost_blocks > 0 ? $sformatf("lane %0d loses %0d blocks to rxN_valid low", lane, lost_blocks)
+                           : $sformatf("lane %0d clock stopped for %0.1f ns", lane, stop_ns);
+    closes = board.closes;
+    errors = error_count;
+    open_window(what);
+    board.garbage_allowance = 1;
+    board.garbled_lane = lost_blocks > 0 ? lane : -1;
+    if (lost_blocks > 0) begin
+      lane_silent_cycles[lane] = lost_blocks;
+    end else begin
+      lane_enable[lane] = 1'b0;
+      #(stop_ns);
+      lane_enable[lane] = 1'b1;
+    end
+
+    // Expect the loss long before the next marker could show an alignment error
+    wait_leave_run(250.0, what);
+    wait_state(3, SPEED_128G, 8000.0, {what, ": RUN"});
+    wait_synced(4000.0, what);
+    close_window(what);
+    management.read(REG_EVENTS, value);
+    if (!value[0] || value[1] || value[2] != (board.closes > closes)) begin
+      fail($sformatf("%s: EVENTS reads %08h, expected bit 0 set, bit 1 clear and bit 2 %0d (%0d closing error blocks seen)",
+                     what, value, board.closes > closes, board.closes - closes));
+    end
+    management.write(REG_EVENTS, 32'h7);
+
+    // Carry traffic in order with no cut permitted
+    cycles(400);
+    note($sformatf("%s: %0s, %0d closing error blocks, %0d blocks lost in cuts so far",
+                   what, error_count == errors ? "passed" : "FAILED", board.closes - closes, board.lost));
+  endtask
+
+  // Short gaps on one lane at a time while the mapper takes every block
+  task automatic test_lane_gap();
+    int lost_blocks [6] = '{2, 5, 9, 3, 7, 4};
+    real stop_ns [5] = '{6.0, 9.5, 13.0, 18.5, 25.0};
+    client_blocks.minimum_data = 20;
+    client_blocks.maximum_data = 60;
+    setup_quad('{2, 0, 3, 1}, '{35.0, 0.0, 90.0, 60.0}, 384);
+    ready_pattern = READY_ALWAYS;
+    bring_up(SPEED_128G, "128GFC bring-up");
+    check_quad_status("128GFC");
+    for (int i = 0; i < 6; i++) begin
+      short_gap((i + 2) % 4, lost_blocks[i], 0.0);
+    end
+    for (int i = 0; i < 5; i++) begin
+      short_gap((i + 1) % 4, 0, stop_ns[i]);
+    end
+    check_quad_status("after the gaps");
+    summary("lane gaps");
+  endtask
+
+  // Two physical lanes swap their logical lanes at the next marker row
+  // Every read is ordered by the markers that precede its entries, so the stream stays whole
+  // and only the marker error counters see the changed numbers.
+  task automatic swap_lanes(input int first, input int second);
+    string what;
+    int marker;
+    int kept;
+    int errors;
+    logic [31:0] counters [2];
+    what = $sformatf("physical lanes %0d and %0d swap logical lanes %0d and %0d", first, second,
+                     current_logical[first], current_logical[second]);
+    errors = error_count;
+    management.read(REG_LANE_COUNTERS + 16'(first), counters[0]);
+    management.read(REG_LANE_COUNTERS + 16'(second), counters[1]);
+    wait_after_marker(50.0);
+    marker = lane_marker_number[0];
+    for (int lane = 1; lane < 4; lane++) begin
+      if (lane_marker_number[lane] > marker) begin
+        marker = lane_marker_number[lane];
+      end
+    end
+    lane_move_marker[first] = marker + 1;
+    lane_move_logical[first] = current_logical[second];
+    lane_move_marker[second] = marker + 1;
+    lane_move_logical[second] = current_logical[first];
+    note($sformatf("%s at marker %0d", what, marker + 1));
+    while (lane_marker_number[first] <= marker || lane_marker_number[second] <= marker) begin
+      cycles(4);
+    end
+    kept = current_logical[first];
+    current_logical[first] = current_logical[second];
+    current_logical[second] = kept;
+
+    // Let the reads pass the moved markers, then expect no event and the new lane map
+    #600;
+    management.read_expect(REG_EVENTS, 32'h0, 32'hFFFF_FFFF);
+    check_quad_status(what);
+    expect_counters(first, counters[0][15:0], counters[0][31:16] + 1, what);
+    expect_counters(second, counters[1][15:0], counters[1][31:16] + 1, what);
+    note($sformatf("%s: %0s", what, error_count == errors ? "passed" : "FAILED"));
+  endtask
+
+  task automatic test_lane_move();
+    ready_pattern = READY_ALWAYS;
+    setup_quad('{0, 1, 2, 3}, '{0.0, 40.0, 12.0, 27.0}, 256);
+    bring_up(SPEED_128G, "128GFC bring-up, lane 0 earliest");
+    swap_lanes(0, 1);
+    swap_lanes(2, 3);
+    swap_lanes(0, 2);
+    swap_lanes(1, 3);
+    setup_quad('{3, 1, 0, 2}, '{38.0, 0.0, 19.0, 6.0}, 256);
+    bring_up(SPEED_128G, "128GFC bring-up, lane 1 earliest");
+    swap_lanes(1, 0);
+    swap_lanes(3, 2);
+    swap_lanes(1, 2);
+    summary("lane moves");
+  endtask
+
+  // Shift a lane clock's phase while the lanes are silent
+  task automatic shift_lane_phase(input int lane, input longint shift_fs);
+    longint nominal;
+    nominal = lane_period_fs[lane];
+    lane_period_fs[lane] = nominal + shift_fs / 16;
+    repeat (16) begin
+      lane_edge(lane, 1'b1);
+    end
+    lane_period_fs[lane] = nominal;
+  endtask
+
+  // 128GFC latency over every block of the latest lane with empty buffers
+  // Each setting brings the lanes up again with other skews and lane clock phases, so the
+  // 257-bit boundaries and the gearbox slots meet the marker rows in other ways.
+  task automatic test_latency();
+    real skews [4][4] = '{'{53.0, 20.0, 0.0, 31.0}, '{0.0, 100.0, 47.0, 71.0},
+                          '{88.0, 12.0, 35.0, 0.0}, '{24.0, 0.0, 97.0, 60.0}};
+    int logical [4][4] = '{'{0, 1, 2, 3}, '{2, 3, 0, 1}, '{3, 0, 1, 2}, '{1, 2, 3, 0}};
+    real worst_ns;
+    client_blocks.minimum_gap = 3;
+    client_blocks.maximum_gap = 12;
+    client_blocks.minimum_data = 4;
+    client_blocks.maximum_data = 40;
+    ready_pattern = READY_ALWAYS;
+    worst_ns = 0.0;
+    for (int setting = 0; setting < 4; setting++) begin
+      string what;
+      what = $sformatf("latency setting %0d", setting);
+
+      // Bring the lanes up with new skews and phases
+      open_window(what);
+      setup_quad(logical[setting], skews[setting], 512);
+      management.write(REG_SPEED, SPEED_128G);
+      speed_now = SPEED_128G;
+      silence_lanes();
+      set_lane_clocks(SPEED_128G, lane_ppm);
+      fork
+        shift_lane_phase(0, 0);
+        shift_lane_phase(1, 311000 * (setting + 1));
+        shift_lane_phase(2, 697000 * setting);
+        shift_lane_phase(3, 1033000 * (3 - setting));
+      join
+      wait_state(2, -1, 4000.0, {what, ": WAIT_LOCK"});
+      start_lanes(SPEED_128G);
+      wait_state(3, SPEED_128G, 8000.0, {what, ": RUN"});
+      wait_synced(4000.0, what);
+      close_window(what);
+
+      // Measure over several marker rows
+      board.latency_max_ns = 0.0;
+      board.latency_samples = 0;
+      board.latency_enable = 1'b1;
+      #6000;
+      board.latency_enable = 1'b0;
+      note($sformatf("%s: %0d samples, largest %0.2f core cycles at stream position %0d, sampled at %0.3f ns",
+                     what, board.latency_samples, board.latency_max_ns / period_ns, board.latency_position,
+                     board.latency_sampled_ns));
+      if (board.latency_samples < 500) begin
+        fail($sformatf("%s: only %0d latency samples", what, board.latency_samples));
+      end
+      if (board.latency_max_ns > 28.0 * period_ns) begin
+        fail($sformatf("%s: latency %0.2f core cycles at stream position %0d, above 28",
+                       what, board.latency_max_ns / period_ns, board.latency_position));
+      end
+      if (board.latency_max_ns > worst_ns) begin
+        worst_ns = board.latency_max_ns;
+      end
+    end
+    management.read_expect(REG_EVENTS, 32'h0, 32'h0000_0002);
+    note($sformatf("largest latency %0.2f core cycles", worst_ns / period_ns));
+  endtask
+
   // Run one test under its watchdog
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
@@ -1784,17 +1987,28 @@ module xcdr_tb;
     end
 
     case (test_name)
-      "fc128_workload": test_fc128_workload();
+      // The bench list runs the short-gap and lane-move tests with the lane faults, and the latency settings after the workload
+      "fc128_workload": begin
+        test_fc128_workload();
+        test_latency();
+      end
       "single_lane": test_single_lane();
       "fc8": test_fc8();
       "speed_change": test_speed_change();
-      "lane_faults": test_lane_faults();
+      "lane_faults": begin
+        test_lane_faults();
+        test_lane_gap();
+        test_lane_move();
+      end
       "resets": test_resets();
       "clock_stop": test_clock_stop();
       "management": test_management();
       "rate_adapt": test_rate_adapt();
       "mapper_pause": test_mapper_pause();
       "lane_overflow": test_lane_overflow();
+      "lane_gap": test_lane_gap();
+      "lane_move": test_lane_move();
+      "latency": test_latency();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -1803,7 +2017,7 @@ module xcdr_tb;
   // Stop a run that hangs or has failed too often
   initial begin
     real limit_ns;
-    limit_ns = test_name == "rate_adapt" ? 260000.0 : 120000.0;
+    limit_ns = test_name == "rate_adapt" || test_name == "lane_faults" ? 260000.0 : 120000.0;
     while (!stop_request && $realtime < limit_ns) begin
       #100;
     end

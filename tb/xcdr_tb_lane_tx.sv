@@ -123,6 +123,11 @@ module xcdr_tb_lane_tx #(
     stream_position = -1;
     data_index = -1;
     if (lane_mode[LANE] == TX_QUAD && lane_index % lane_marker_period[LANE] == 0) begin
+      // Take another logical lane from a chosen marker on
+      if (lane_index / lane_marker_period[LANE] == lane_move_marker[LANE]) begin
+        lane_logical[LANE] = lane_move_logical[LANE];
+        lane_move_marker[LANE] = -1;
+      end
       value = marker_block(lane_logical[LANE], lane_index / lane_marker_period[LANE]);
       next_marker = lane_index / lane_marker_period[LANE];
       marker_credit += 16384 - lane_marker_period[LANE];

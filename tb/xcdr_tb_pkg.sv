@@ -96,6 +96,8 @@ package xcdr_tb_pkg;
   int lane_silent_cycles [4] = '{0, 0, 0, 0};
   int lane_pause_cycles [4] = '{0, 0, 0, 0};
   int lane_injected_headers [4] = '{0, 0, 0, 0};
+  int lane_move_marker [4] = '{-1, -1, -1, -1};
+  int lane_move_logical [4] = '{0, 0, 0, 0};
 
   // Lane transmitter observations
   int lane_marker_number [4] = '{-1, -1, -1, -1};
@@ -564,12 +566,13 @@ package xcdr_tb_pkg;
     int parity;
     int next_pair;
 
-    // Latency of 257-bit blocks made of four client blocks
+    // Latency of the latest lane's blocks
     bit latency_enable;
     real latency_max_ns;
     int latency_samples;
-    real block_latest_ns;
-    int block_client_count;
+    int latency_position;
+    real latency_sampled_ns;
+    real block_now_ns;
 
     // Statistics
     longint received;
@@ -608,8 +611,9 @@ package xcdr_tb_pkg;
       latency_enable = 1'b0;
       latency_max_ns = 0.0;
       latency_samples = 0;
-      block_latest_ns = 0.0;
-      block_client_count = 0;
+      latency_position = -1;
+      latency_sampled_ns = 0.0;
+      block_now_ns = 0.0;
       received = 0;
       matched = 0;
       client_advance = 0;
@@ -695,8 +699,7 @@ package xcdr_tb_pkg;
         fail($sformatf("map_blk %065h is no valid 257-bit block", value));
         return;
       end
-      block_latest_ns = -1.0;
-      block_client_count = 0;
+      block_now_ns = now_ns;
       for (int k = 0; k < 4; k++) begin
         if (close_fill > 0) begin
           close_fill--;
@@ -711,21 +714,33 @@ package xcdr_tb_pkg;
           take_block(part[k], k);
         end
       end
-      if (latency_enable && block_client_count == 4 && block_latest_ns >= 0.0) begin
-        latency_samples++;
-        if (now_ns - block_latest_ns > latency_max_ns) begin
-          latency_max_ns = now_ns - block_latest_ns;
-        end
-      end
     endfunction
 
-    // Note the sampling time of a matched client block
+    // Measure a matched client block that was sampled last of its row
+    // A row is the four positions that the lanes carried in one column, and its latest block came
+    // from the latest lane. Idle blocks cannot be matched, so only other blocks are measured.
     function void sampled(int index);
-      if (!word_mode && blocks.sampled_ns[index] >= 0.0) begin
-        block_client_count++;
-        if (blocks.sampled_ns[index] > block_latest_ns) begin
-          block_latest_ns = blocks.sampled_ns[index];
+      int row;
+      real at_ns;
+      if (!latency_enable || word_mode || index < lane_first_position[0]) begin
+        return;
+      end
+      at_ns = blocks.sampled_ns[index];
+      if (at_ns < 0.0) begin
+        return;
+      end
+      row = lane_first_position[0] + (index - lane_first_position[0]) / 4 * 4;
+      blocks.extend(row + 3);
+      for (int k = 0; k < 4; k++) begin
+        if (blocks.sampled_ns[row + k] > at_ns) begin
+          return;
         end
+      end
+      latency_samples++;
+      if (block_now_ns - at_ns > latency_max_ns) begin
+        latency_max_ns = block_now_ns - at_ns;
+        latency_position = index;
+        latency_sampled_ns = at_ns;
       end
     endfunction
 
