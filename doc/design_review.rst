@@ -227,3 +227,33 @@ Found during implementation
        and beside the channel.
      - run 5 (global routing that did not converge), run 6 (the routed
        layout) and ``make check-floorplan``
+   * - IM-7
+     - At 128GFC, ``rxN_valid`` held low on one lane for 2 to 22 core cycles,
+       or its clock stopped for 6 to 25 ns, lost 2 to 10 of its blocks. The
+       lane fell behind the others and every read paired blocks of different
+       marker rows, with no event, until the next marker closed the stream.
+     - high
+     - While a lane has block lock at 128GFC, a third low ``rxN_valid``
+       cycle within 66 sets the lane's hole flag, a lane toggle that stands
+       for four core cycles counts as a stopped clock, and a hole flag seen
+       in ``WAIT_LOCK`` flushes and aligns again.
+     - ``lane_gap`` (run under ``lane_faults``). A stop that loses exactly
+       one block and is seen as a four-cycle toggle interval is not
+       detected.
+   * - IM-8
+     - Two lanes that swapped logical lanes at a marker row passed 3 to 30
+       blocks out of order, because the merge applied the new lane map to
+       reads of entries written before the moved markers.
+     - medium
+     - The read side flags the read of the marker row, and the merge loads
+       the lane map only with that read.
+     - ``lane_move`` (run under ``lane_faults``)
+   * - IM-9
+     - At 128GFC a 257-bit block that ended in the row after its latest
+       block waited for the latest lane's next block, and reached 29.7 core
+       cycles of latency against 28.
+     - medium
+     - An insertion fills the partial entry to its boundary, so with empty
+       buffers every 257-bit block ends in the row of its latest block.
+     - ``latency`` (run under ``fc128_workload``, largest latency of any
+       block on the latest lane)

@@ -94,6 +94,11 @@ A lane's input is taken only after its reset has ended and its configuration
 for the current speed has been acknowledged. Blocks before the lane gains block
 lock are not passed on.
 
+At 128GFC ``rxN_valid`` must follow the 64b/66b gearbox, low in at most two of
+any 66 consecutive cycles. A lane with more low cycles, or whose clock stops for
+a few cycles, is taken to have lost blocks, and the stream is cut as for any
+lost lane, even if the transmitter held the lane without losing a block.
+
 Mapper output
 -------------
 
@@ -108,9 +113,10 @@ a time in stream order, with these changes:
 * lane markers are removed;
 * blocks with an invalid header, and 8GFC words with a code or disparity error,
   become error blocks;
-* after a gap in a lane's input (``rxN_valid`` low or ``rx_clkN`` stopped while
-  the client went on sending), the first block of that lane can be garbled,
-  because the descrambler is self-synchronizing, and its sync header is kept;
+* at 16GFC and 32GFC, after a gap in the lane's input (``rxN_valid`` low or
+  ``rx_clk0`` stopped while the client went on sending), the first block can be
+  garbled, because the descrambler is self-synchronizing, and its sync header
+  is kept; at 128GFC a gap on a lane cuts the stream (see Lane inputs);
 * when the stream is cut (speed change, lane loss), one error block follows
   unless the last block passed on was an idle block, and the 257-bit block is
   completed with idle blocks;
@@ -126,7 +132,8 @@ Rate adaptation follows the mapper buffer's fill, which you set with the
 ``MARKS`` register. Idle blocks are deleted while the fill is above the high
 mark, and inserted while it is below the low mark. With the marks apart by at
 least 16 blocks, a client within ±100 ppm of the mapper's rate causes at most
-250 insertions and deletions per million client blocks.
+250 inserted and deleted idle blocks per million client blocks. An insertion
+adds one to four idle blocks, up to the next 257-bit block boundary.
 
 Latency at 128GFC, from the sampling edge of a block on the latest lane to the
 cycle in which its 257-bit block is presented on ``map_blk``, is at most 28 core

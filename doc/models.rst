@@ -226,8 +226,8 @@ The model checks that:
 * Both lanes of a read come from the same stream column, and no column after
   alignment is lost or read twice, unless a marker was lost.
 * At most one block is deleted in a read, and only an idle block whose
-  predecessor is idle. An idle is inserted only after an idle when no read
-  arrives, with a free cycle between insertions.
+  predecessor is idle. Idles are inserted up to the next entry boundary, only
+  after an idle when no read arrives, with a free cycle between insertions.
 * A window entry is never overwritten, and one cycle never forms two entries.
 * From every state window entries can go on being formed (liveness), and no
   state is stuck.
@@ -262,9 +262,9 @@ The rule of the specification fails.
 4. **Insertion into a full window.** The transcoder stalls and the fill is below
    the low mark while the stream carries idle blocks. The read side reads
    whenever the window has room for the reads in flight. In the cycles in which
-   no read arrives the merge inserts an idle every second cycle, and the room
-   test does not count these blocks. An insertion completes the fourth entry in
-   the cycle in which the read side issues a read that the room test allowed.
+   no read arrives the merge inserts idles every second cycle, and the room
+   test does not count them. An insertion completes the fourth entry in the
+   cycle in which the read side issues a read that the room test allowed.
    That read and the next insertion complete a fifth entry, which overwrites
    one. In the
    testbench you get this at 128GFC with ``MARKS`` setting the low mark above

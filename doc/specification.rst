@@ -426,6 +426,16 @@ contains no flag test. The lane merge puts the four blocks into logical order
 using the lane numbers from the markers, so one read holds the stream positions
 *p* to *p* + 3.
 
+The merge takes the lane numbers when a read finds ``marker_follows`` on every
+lane, and uses them for that read and every later one. A lane that is moved
+shows its new number in ``lane_map`` as soon as its marker arrives, while the
+entries written before that marker, up to the lane skew, are still to be read
+in the old order. The lane numbers are in ``lane_map`` well before the marker
+row is read, because the marker's entry still has to pass the write register,
+the macro and the Gray pointer. The lane's next marker comes a marker period
+later, which exceeds 96 blocks plus the skew (see Alignment), so the row has
+been read by then.
+
 Idle deletion and insertion
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -443,32 +453,37 @@ could then qualify and a fast client would overflow the buffers.
 
 When the mapper buffer is below the low mark, the last block passed on was an
 idle block, no read arrives in this cycle and the reorder window has room for
-it, the merge inserts one idle block. Insertions are at least two cycles apart.
+it, the merge inserts idle blocks up to the next entry boundary. It completes
+the partial entry with one to three idle blocks, or adds four when no entry is
+partial. Insertions are at least two cycles apart. The entries therefore stay
+aligned with the four-lane reads, and an entry never waits for the next read
+after its last block has arrived (see Latency at 128GFC). A deletion moves the
+boundaries by one block, and the next insertion brings them back.
 
 The stated adaptation covers ±100 ppm, that is at most 42,500 blocks per second
 of 425 million at 128GFC. Deletion can remove one block in every cycle with a
-read, and insertion one block in every other cycle without a read.
+read, and insertion at least one block in every other cycle without a read.
 
 Lane merge and reorder window
 -----------------------------
 
 The merge holds a partial entry of zero to three blocks. Each cycle it adds the
 kept blocks of the current read (four, three after a deletion, one at a single
-lane rate) or one inserted idle, in stream order, behind the partial entry.
+lane rate) or the inserted idles, in stream order, behind the partial entry.
 When four blocks are present they form one window entry, and the rest remain
 as the new partial entry. The window has ``REORDER_DEPTH`` entries, each four
 66-bit blocks, and passes them to the transcoder in order, bypassing the
 storage when it is empty. ``REORDER_DEPTH`` is the sizing parameter (6 planned,
 4 to 10 accepted).
 
-Each item that the merge takes (a read, an inserted idle block or the closing
+Each item that the merge takes (a read, an insertion or the closing
 item of a stream close) completes at most one window entry, because it adds at
 most four blocks to a partial entry of at most three. The room test counts the
 stored entries and one entry for every item that may still complete one. These
 are the item being packed, every read in the read side's pipeline and a read
 that the read side may issue in the current cycle. The read side issues a read
-only while the window has room for it. The merge inserts an idle block only
-while the window has room for it counted like a read, with a read that may be
+only while the window has room for it. The merge inserts idle blocks only
+while the window has room for them counted like a read, with a read that may be
 issued in the same cycle counted as well, so an insertion and a read never
 share the last free entry. The test uses the registered count of stored
 entries, so an entry that the transcoder takes in the same cycle is not counted
@@ -537,7 +552,8 @@ The controller has four states.
    * - ``WAIT_LOCK``
      - idle 257-bit blocks
      - every lane of the path has block lock (word sync at 8GFC) and, at
-       128GFC, the lanes are aligned: goes to ``RUN``
+       128GFC, the lanes are aligned: goes to ``RUN``; a hole flag of a lane
+       of the path: goes back to ``CONFIGURE``
    * - ``RUN``
      - transcoded client blocks
      - ``SPEED`` is written, or a lane of the path is lost: the frame is closed
@@ -562,7 +578,8 @@ Lane loss
 In ``RUN`` the controller watches, for every lane of the path, the lane's
 clock-present detector, its block lock and its write pointer. A lane is lost when
 its clock stops, when it loses lock, when its write pointer does not move for
-64 core cycles, or when the lanes lose alignment. The controller then closes
+64 core cycles, when its input has a gap at 128GFC (below), or when the lanes
+lose alignment. The controller then closes
 the frame as above without waiting for a management write, and goes to
 ``CONFIGURE`` with the same speed, which flushes the buffers and waits for lock
 and alignment again. The loss is recorded in the ``EVENTS`` register. A block
@@ -572,10 +589,37 @@ lane in the path closes the stream in ``RUN`` like a ``SPEED`` write, and in
 ``CONFIGURE`` or ``WAIT_LOCK`` the controller waits for the acknowledge and
 flushes again, so no block written under an earlier setting is passed on.
 
-A gap in a lane's input is a lane loss once the write pointer has stood still
-for 64 core cycles. While the lane clock runs, the flush then usually ends
-before the gap does, and the first block after the gap is passed on and can be
-garbled, as the descrambler section describes.
+At a single-lane rate, a gap in the lane's input is a lane loss once the write
+pointer has stood still for 64 core cycles. While the lane clock runs, the flush
+then usually ends before the gap does, and the first block after the gap is
+passed on and can be garbled, as the descrambler section describes.
+
+At 128GFC a gap on one lane leaves that lane behind the others by the blocks it
+lost, and every later read would pair blocks of different rows. A gap is
+therefore a lane loss at once, and it is seen before the first block after it
+can be read.
+
+* The 64b/66b gearbox leaves ``rxN_valid`` low in at most two of any 66
+  consecutive rx cycles. While a lane has block lock at 128GFC, a third low
+  cycle within 66 sets the lane's hole flag, the same level that a dropped
+  block sets. The flag reaches the core through a synchronizer about three rx
+  cycles ahead of the block after the gap, which still has to pass the write
+  register, the macro and the Gray pointer. A hole flag raised in
+  ``WAIT_LOCK``, after the flush, may lie after the markers that the lanes
+  were aligned on, so the controller goes back to ``CONFIGURE``, flushes and
+  aligns again.
+* A lane clock that stops is seen by the clock-present detector below. At
+  128GFC a lane is also lost when the synchronized toggle has not changed for
+  four core cycles after its last change. It is seen to change every two or
+  three core cycles, or four after a late synchronizer sample, so the
+  detector takes a stop that loses two blocks or more (about 4.6 ns) and most
+  stops that lose one, long before the block after the stop is published.
+
+A transmitter that holds one lane without losing a block looks the same at
+the pins, and its hold is a lane loss too. A stop of the lane clock that loses
+exactly one block and is seen as a change interval of four core cycles is not
+detected, and its lane is out of step until the next marker gives an
+alignment error.
 
 The clock-present detector is a flop in each lane clock that toggles on every
 rx cycle. The core synchronizes it and reports the clock as present while the
@@ -663,9 +707,13 @@ cycles.
      - 20.3 to 21.3
 
 The limit is 28 core cycles from the latest lane's input sampling edge to the
-output cycle carrying the block. The testbench's 128GFC workload measures 24
-cycles, about three more than the table. The merge's second stage accounts
-for one of them, and the rest has not yet been broken down by stage.
+output cycle carrying the block. With empty buffers no idle block is deleted,
+and an insertion fills the partial entry to its boundary, so every 257-bit
+block ends in the row of its latest lane block and never waits for the next
+row. The testbench's 128GFC workload takes the largest latency of any block
+on the latest lane, over four settings of lane skew and lane clock phase, and
+measures 23.7 cycles, about 2.4 more than the table. The merge's second stage
+accounts for one of them, and the rest has not been broken down by stage.
 
 Throughput
 ----------

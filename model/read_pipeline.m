@@ -292,10 +292,12 @@ begin
     end;
   end;
 
-  -- Insert an idle when no read arrives
+  -- Insert idles up to the next entry boundary when no read arrives
   if adapt = INSERT & !arrives & last_idle & !inserted_last_cycle
      & (room | !INSERT_WITH_ROOM) then
-    append(formed);
+    while !formed do
+      append(formed);
+    end;
     inserted := true;
   end;
   inserted_last_cycle := inserted;

@@ -597,8 +597,9 @@ class Merge:
                     self.partial.append(block)
                 self.last_idle = is_idle(block)
         elif insert and self.last_idle and not self.inserted_last_cycle:
-            self.partial.append(IDLE_BLOCK)
-            self.inserted += 1
+            count = 4 - len(self.partial) % 4
+            self.partial.extend([IDLE_BLOCK] * count)
+            self.inserted += count
             inserted = True
         self.inserted_last_cycle = inserted
         entries = []

@@ -75,7 +75,8 @@ module xcdr #(
   logic [31:0]   write_gray;
   logic [3:0]    lane_in_reset;
   logic [3:0]    flush_ack;
-  logic [3:0]    overflow_held;
+  logic [3:0]    hole_held;
+  logic [3:0]    lane_gap;
 
   // Buffer read side
   logic [3:0]    ram_read_enable;
@@ -84,6 +85,7 @@ module xcdr #(
   logic [31:0]   read_gray;
   logic [3:0]    flush_request;
   logic          group_valid;
+  logic          marker_row;
   logic [255:0]  group_payload;
   logic [11:0]   group_flags;
   logic          aligned;
@@ -96,7 +98,7 @@ module xcdr #(
   logic          entry_valid;
   logic [263:0]  entry_blocks;
   logic          entry_ready;
-  logic          idle_inserted;
+  logic [2:0]    inserted_count;
   logic          idle_deleted;
   logic          last_block_idle;
   logic          transcode_valid;
@@ -223,6 +225,7 @@ module xcdr #(
       .marker_seen            (lane_marker_seen[lane]),
       .lane_number            (lane_number[2*lane +: 2]),
       .clock_toggle           (clock_toggle[lane]),
+      .gap                    (lane_gap[lane]),
       .write_valid            (write_valid[lane]),
       .write_payload          (write_payload[64*lane +: 64]),
       .write_flags            (write_flags[3*lane +: 3])
@@ -233,6 +236,7 @@ module xcdr #(
       .rst                 (lane_rst[lane]),
       .scan_en             (scan_en),
       .write_valid         (write_valid[lane]),
+      .gap                 (lane_gap[lane]),
       .write_payload       (write_payload[64*lane +: 64]),
       .write_flags         (write_flags[3*lane +: 3]),
       .ram_write_enable    (ram_write_enable[lane]),
@@ -245,7 +249,7 @@ module xcdr #(
       .lane_in_reset       (lane_in_reset[lane]),
       .flush_ack           (flush_ack[lane]),
       .overflow            (overflow[lane]),
-      .overflow_held       (overflow_held[lane])
+      .hole_held           (hole_held[lane])
     );
 
     xcdr_ram_2clk_128x64 u_ram (
@@ -281,6 +285,7 @@ module xcdr #(
     .read_allowed        (read_allowed),
     .read_issued         (read_issued),
     .group_valid         (group_valid),
+    .marker_row          (marker_row),
     .group_payload       (group_payload),
     .group_flags         (group_flags),
     .aligned             (aligned),
@@ -298,6 +303,7 @@ module xcdr #(
     .group_valid     (group_valid),
     .group_payload   (group_payload),
     .group_flags     (group_flags),
+    .marker_row      (marker_row),
     .lane_map        (lane_map),
     .single_lane     (single_lane),
     .delete_enable   (delete_enable),
@@ -309,7 +315,7 @@ module xcdr #(
     .entry_valid     (entry_valid),
     .entry_blocks    (entry_blocks),
     .entry_ready     (entry_ready),
-    .idle_inserted   (idle_inserted),
+    .inserted_count  (inserted_count),
     .idle_deleted    (idle_deleted),
     .last_block_idle (last_block_idle)
   );
@@ -336,7 +342,7 @@ module xcdr #(
     .marker_seen_async    (lane_marker_seen),
     .lane_number_async    (lane_number),
     .clock_toggle_async   (clock_toggle),
-    .overflow_held_async  (overflow_held),
+    .hole_held_async      (hole_held),
     .write_moved          (write_moved),
     .aligned              (aligned),
     .alignment_error      (alignment_error),
@@ -409,7 +415,7 @@ module xcdr #(
     .event_alignment_lost (event_alignment_lost),
     .event_frame_closed   (event_frame_closed),
     .lane_map             (lane_map),
-    .idle_inserted        (idle_inserted),
+    .inserted_count       (inserted_count),
     .idle_deleted         (idle_deleted),
     .clock_present        (clock_present),
     .block_lock           (block_lock),

@@ -21,6 +21,7 @@ module xcdr_ebuf_read
   input  logic          read_allowed,
   output logic          read_issued,
   output logic          group_valid,
+  output logic          marker_row,
   output logic [255:0]  group_payload,
   output logic [11:0]   group_flags,
   output logic          aligned,
@@ -278,6 +279,9 @@ module xcdr_ebuf_read
       flags_read <= address_read & ~misaligned & ~lane_flushing;
     end
   end
+
+  // Mark a read of the entries after a marker on every lane, one cycle ahead of its group
+  assign marker_row = align_enable & flags_read & ~misaligned & ~lane_flushing & (marker_bits == lane_mask);
 
   // Register the read data group
   always_ff @(posedge clk) begin

@@ -6,6 +6,7 @@ module xcdr_ebuf_write
   input  logic         rst,
   input  logic         scan_en,
   input  logic         write_valid,
+  input  logic         gap,
   input  logic [63:0]  write_payload,
   input  logic [2:0]   write_flags,
   output logic         ram_write_enable,
@@ -18,7 +19,7 @@ module xcdr_ebuf_write
   output logic         lane_in_reset,
   output logic         flush_ack,
   output logic         overflow,
-  output logic         overflow_held
+  output logic         hole_held
 );
 
   logic       flush_seen;
@@ -105,14 +106,16 @@ module xcdr_ebuf_write
     end
   end
 
-  // Hold a dropped block until the next flush
+  // Hold a dropped block or an input gap until the next flush
   // The level tells the core that the lane's stream has a hole, and it clears in the
   // same cycle that flush_ack rises, so the core sees it clear before the flush ends.
+  // A gap reaches the core well before the block after it, which still has to pass
+  // the write register, the macro and the Gray pointer.
   always_ff @(posedge clk) begin
     if (rst || write_hold) begin
-      overflow_held <= 1'b0;
-    end else if (write_valid && buffer_full) begin
-      overflow_held <= 1'b1;
+      hole_held <= 1'b0;
+    end else if ((write_valid && buffer_full) || gap) begin
+      hole_held <= 1'b1;
     end
   end
 

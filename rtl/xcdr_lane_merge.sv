@@ -10,6 +10,7 @@ module xcdr_lane_merge
   input  logic         group_valid,
   input  logic [255:0] group_payload,
   input  logic [11:0]  group_flags,
+  input  logic         marker_row,
   input  logic [7:0]   lane_map,
   input  logic         single_lane,
   input  logic         delete_enable,
@@ -21,7 +22,7 @@ module xcdr_lane_merge
   output logic         entry_valid,
   output logic [263:0] entry_blocks,
   input  logic         entry_ready,
-  output logic         idle_inserted,
+  output logic [2:0]   inserted_count,
   output logic         idle_deleted,
   output logic         last_block_idle
 );
@@ -55,6 +56,8 @@ module xcdr_lane_merge
 
   logic                   take_group;
   logic                   insert;
+  logic [2:0]             insert_count;
+  logic                   idle_inserted;
   logic                   close_item;
   logic                   item_valid;
   logic [2:0]             item_count;
@@ -90,7 +93,9 @@ module xcdr_lane_merge
   logic                   store;
   logic                   pop;
 
-  // Decode the lane map once per cycle
+  // Decode the lane map at each marker row
+  // A moved lane's new number reaches lane_map while entries written before
+  // its marker are still being read, so the map is taken with the marker row.
   always_ff @(posedge clk) begin
     if (rst) begin
       lane_select <= '0;
@@ -99,7 +104,7 @@ module xcdr_lane_merge
         for (int lane = 0; lane < 4; lane++) begin
           if (single_lane) begin
             lane_select[4*position + lane] <= (position == 0) && (lane == 0);
-          end else begin
+          end else if (marker_row) begin
             lane_select[4*position + lane] <= (lane_map[2*lane +: 2] == 2'(position));
           end
         end
@@ -188,7 +193,20 @@ module xcdr_lane_merge
                 & room_for_one;
   assign close_item = close_request & (stream_state == STREAM_OPEN) & room_for_one;
   assign item_valid = take_group | insert | close_item;
-  assign item_count = take_group ? kept_count : 3'd1;
+
+  // Insert idle blocks up to the next entry boundary
+  // Entries then stay aligned with the four-lane reads, so no entry waits for
+  // the next read after its last block has arrived.
+  always_comb begin
+    case (1'b1)
+      held_next[1]: insert_count = 3'd3;
+      held_next[2]: insert_count = 3'd2;
+      held_next[3]: insert_count = 3'd1;
+      default: insert_count = 3'd4;
+    endcase
+  end
+
+  assign item_count = take_group ? kept_count : (insert ? insert_count : 3'd1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -197,6 +215,7 @@ module xcdr_lane_merge
       merged_close <= 1'b0;
       merged_close_error <= 1'b0;
       idle_inserted <= 1'b0;
+      inserted_count <= '0;
       idle_deleted <= 1'b0;
       issued_previous <= 1'b0;
     end else begin
@@ -205,6 +224,7 @@ module xcdr_lane_merge
       merged_close <= close_item;
       merged_close_error <= close_item & ~last_block_idle;
       idle_inserted <= insert;
+      inserted_count <= insert ? insert_count : 3'd0;
       idle_deleted <= take_group & |delete_at;
       issued_previous <= read_issued;
     end
@@ -303,7 +323,7 @@ module xcdr_lane_merge
   // This is the fill one cycle ahead of partial_held, so the slot selects of stage 1 come from a flop.
   always_comb begin
     held_after = held_next;
-    if (close_item) begin
+    if (close_item | insert) begin
       held_after = 4'b0001;
     end else if (item_valid) begin
       case (item_count[1:0])

@@ -25,6 +25,7 @@ module xcdr_lane_rx
   output logic        marker_seen,
   output logic [1:0]  lane_number,
   output logic        clock_toggle,
+  output logic        gap,
   output logic        write_valid,
   output logic [63:0] write_payload,
   output logic [2:0]  write_flags
@@ -54,6 +55,8 @@ module xcdr_lane_rx
   logic [5:0]  lock_count;
   logic [3:0]  invalid_count;
   logic        block_taken;
+  logic [6:0]  low_age;
+  logic [6:0]  earlier_low_age;
 
   logic [3:0]  marker_head_match;
   logic [3:0]  marker_full_match;
@@ -153,6 +156,30 @@ module xcdr_lane_rx
           invalid_count <= '0;
         end else if (!header_valid) begin
           invalid_count <= invalid_count + 4'd1;
+        end
+      end
+    end
+  end
+
+  // Time the last two cycles with rxN_valid low
+  // At 128GFC the gearbox leaves rxN_valid low in at most two of any 66 cycles,
+  // so a third low cycle within 66 means blocks missing from this lane only.
+  always_ff @(posedge clk) begin
+    if (rst || !quad_mode || !locked) begin
+      low_age <= '1;
+      earlier_low_age <= '1;
+      gap <= 1'b0;
+    end else begin
+      gap <= !input_valid && (earlier_low_age < 7'd66);
+      if (!input_valid) begin
+        low_age <= 7'd1;
+        earlier_low_age <= (low_age == '1) ? low_age : low_age + 7'd1;
+      end else begin
+        if (low_age != '1) begin
+          low_age <= low_age + 7'd1;
+        end
+        if (earlier_low_age != '1) begin
+          earlier_low_age <= earlier_low_age + 7'd1;
         end
       end
     end

@@ -22,7 +22,7 @@ module xcdr_mgmt
   input  logic         event_alignment_lost,
   input  logic         event_frame_closed,
   input  logic [7:0]   lane_map,
-  input  logic         idle_inserted,
+  input  logic [2:0]   inserted_count,
   input  logic         idle_deleted,
   input  logic [3:0]   clock_present,
   input  logic [3:0]   block_lock,
@@ -115,10 +115,11 @@ module xcdr_mgmt
 
   logic [1:0]   lane_ctrl [4];
   logic [2:0]   events;
-  logic [1:0]   idle_pulse;
+  logic [2:0]   idle_amount [2];
+  logic [8:0]   idle_low_sum [2];
   logic [31:0]  idle_count [2];
-  logic [3:0]   idle_ones [2];
-  logic [3:0]   idle_carry [2];
+  logic [3:1]   idle_ones [2];
+  logic [3:1]   idle_carry [2];
 
   logic [3:0]   config_ack;
   logic [3:0]   lane_in_reset;
@@ -372,13 +373,16 @@ module xcdr_mgmt
   end
 
   // Count inserted and deleted idle blocks
-  // Each byte carries into the next through a registered all-ones flag, which keeps a 32-bit carry chain out of the cycle.
-  assign idle_pulse = {idle_deleted, idle_inserted};
+  // An insertion adds up to four blocks. Bytes 1 to 3 carry through registered
+  // all-ones flags, which keeps a 32-bit carry chain out of the cycle.
+  assign idle_amount[0] = inserted_count;
+  assign idle_amount[1] = {2'd0, idle_deleted};
 
   for (genvar counter = 0; counter < 2; counter++) begin : g_idle_counter
-    assign idle_carry[counter][0] = idle_pulse[counter];
+    assign idle_low_sum[counter] = {1'b0, idle_count[counter][7:0]} + 9'(idle_amount[counter]);
+    assign idle_carry[counter][1] = idle_low_sum[counter][8];
 
-    for (genvar part = 1; part < 4; part++) begin : g_carry
+    for (genvar part = 2; part < 4; part++) begin : g_carry
       assign idle_carry[counter][part] = idle_carry[counter][part - 1] & idle_ones[counter][part - 1];
     end
 
@@ -387,7 +391,8 @@ module xcdr_mgmt
         idle_count[counter] <= '0;
         idle_ones[counter] <= '0;
       end else begin
-        for (int part = 0; part < 4; part++) begin
+        idle_count[counter][7:0] <= idle_low_sum[counter][7:0];
+        for (int part = 1; part < 4; part++) begin
           if (idle_carry[counter][part]) begin
             idle_count[counter][8*part +: 8] <= idle_count[counter][8*part +: 8] + 8'd1;
             idle_ones[counter][part] <= (idle_count[counter][8*part +: 8] == 8'hFE);

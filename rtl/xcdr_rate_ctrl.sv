@@ -10,7 +10,7 @@ module xcdr_rate_ctrl
   input  logic [3:0]   marker_seen_async,
   input  logic [7:0]   lane_number_async,
   input  logic [3:0]   clock_toggle_async,
-  input  logic [3:0]   overflow_held_async,
+  input  logic [3:0]   hole_held_async,
   input  logic [3:0]   write_moved,
   input  logic         aligned,
   input  logic         alignment_error,
@@ -68,6 +68,10 @@ module xcdr_rate_ctrl
   localparam logic [3:0] DRAIN_CYCLES = 4'd4;
 
   localparam int QUIET_LIMIT = 32;
+  // A 438 MHz lane clock's toggle is seen to change every two or three core
+  // cycles, or four after a late synchronizer sample, so four cycles with no
+  // change mean at least one missed edge
+  localparam int QUAD_QUIET_LIMIT = 4;
   localparam int STALL_LIMIT = 64;
 
   logic [1:0]   phase;
@@ -79,18 +83,19 @@ module xcdr_rate_ctrl
   logic         passthrough;
 
   logic [3:0]   toggle_sync;
-  logic [3:0]   overflow_sync;
+  logic [3:0]   hole_sync;
   logic [3:0]   toggle_previous;
   logic [5:0]   quiet_count [4];
   logic [6:0]   stall_count [4];
   logic [3:0]   lane_stalled;
+  logic [3:0]   clock_stopped;
   logic [7:0]   lane_number_sync;
   logic [7:0]   lane_number_previous;
 
   logic         clock_missing;
   logic         lock_missing;
   logic         pointer_stalled;
-  logic         block_dropped;
+  logic         stream_hole;
   logic         alignment_missing;
   logic         lane_lost;
   logic         setting_pending;
@@ -156,11 +161,11 @@ module xcdr_rate_ctrl
     .q       (toggle_sync)
   );
 
-  xcdr_sync #(.WIDTH(4)) u_overflow_sync (
+  xcdr_sync #(.WIDTH(4)) u_hole_sync (
     .clk     (clk),
     .rst     (rst),
-    .d_async (overflow_held_async),
-    .q       (overflow_sync)
+    .d_async (hole_held_async),
+    .q       (hole_sync)
   );
 
   // Take a lane number only when two samples agree, as its two bits cross apart
@@ -199,6 +204,7 @@ module xcdr_rate_ctrl
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_clock_present
     assign clock_present[lane] = ~quiet_count[lane][5];
+    assign clock_stopped[lane] = ~clock_present[lane] | (align_enable & (quiet_count[lane] >= 6'(QUAD_QUIET_LIMIT)));
     assign lane_stalled[lane] = stall_count[lane][6];
   end
 
@@ -220,12 +226,13 @@ module xcdr_rate_ctrl
   end
 
   // Collect the loss conditions of the active path
-  assign clock_missing = |(lane_mask & ~clock_present);
+  // At 128GFC a clock that misses a few edges has lost blocks on its lane alone
+  assign clock_missing = |(lane_mask & clock_stopped);
   assign lock_missing = |(lane_mask & ~block_lock);
   assign pointer_stalled = |(lane_mask & lane_stalled);
-  assign block_dropped = |(lane_mask & overflow_sync);
+  assign stream_hole = |(lane_mask & hole_sync);
   assign alignment_missing = align_enable & (alignment_error | ~aligned);
-  assign lane_lost = clock_missing | lock_missing | pointer_stalled | block_dropped | alignment_missing;
+  assign lane_lost = clock_missing | lock_missing | pointer_stalled | stream_hole | alignment_missing;
   assign path_locked = ~clock_missing & ~lock_missing & (~align_enable | aligned);
   assign setting_pending = |(lane_mask & config_pending);
 
@@ -274,7 +281,9 @@ module xcdr_rate_ctrl
           end
         end
         STATE_WAIT_LOCK: begin
-          if (setting_pending) begin
+          // A hole before RUN may lie after the markers the lanes were aligned on,
+          // so flush and align again, as after a changed setting
+          if (setting_pending || stream_hole) begin
             state <= STATE_CONFIGURE;
             phase <= CONFIGURE_ACK;
           end else if (path_locked) begin

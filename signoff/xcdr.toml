@@ -55,8 +55,8 @@ reason = "buffer reset handshake levels"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_lane[*].u_ebuf_write.overflow_held"]
-reason = "lane overflow level, set by a dropped block and held until the next flush"
+from = ["g_lane[*].u_ebuf_write.hole_held"]
+reason = "lane stream hole level, set by a dropped block or an input gap and held until the next flush"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -90,4 +90,4 @@ reason = "lane configuration, held by the core while its synchronized request is
 [[coverage.exclude]]
 module = "xcdr_lane_merge"
 text = ["2'd2: held_after = {held_next[1:0], held_next[3:2]};"]
-reason = "no item adds two blocks: a read keeps four or three blocks at 128GFC and one or none at a single-lane rate, and an inserted idle or a stream close adds one"
+reason = "no item adds two blocks: a read keeps four or three blocks at 128GFC and one or none at a single-lane rate, and an insertion or a stream close completes the entry"
