@@ -38,6 +38,7 @@ ci-function:
 ci-flow: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 	$(MAKE) check-floorplan
+	$(MAKE) register-clocks MEASURE_ODB=$(FLOW_RESULTS)/3_place.odb
 
 # Project measurements
 # Targets of the specification that signoff does not measure. Give the
@@ -54,9 +55,19 @@ OPENROAD_RUN = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 # Read one of the flow's settings, such as a corner's Liberty files
 flow_setting = $(shell $(FLOW_MAKE) print-$(1) | sed -n 's/^$(1): //p')
 
-.PHONY: measure clock-report gray-report slvt-share utilization scan-shift xcheck
+.PHONY: measure register-clocks clock-report gray-report slvt-share utilization scan-shift xcheck
 
-measure: clock-report gray-report slvt-share utilization scan-shift xcheck
+measure: register-clocks clock-report gray-report slvt-share utilization scan-shift xcheck
+
+# A clock reaches every register in both modes. Whether it does is the same at
+# every corner, so the slow one serves.
+register-clocks:
+	@status=0; \
+	for mode in func shift; do \
+	  $(MEASURE_ENV) XCDR_CORNER=slow XCDR_MODE=$$mode XCDR_LIBS="$(call flow_setting,SLOW_LIB_FILES)" \
+	    $(OPENROAD_RUN) scripts/register_clocks.tcl || status=1; \
+	done; \
+	exit $$status
 
 # One openroad session for each corner and mode, since a session with
 # several corners mixes their clock latencies

@@ -18,8 +18,17 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test controls
-# Every scan flop takes its scan input while the chains shift.
-set_case_analysis 1 [get_ports scan_en]
+# Hold the scan flops' SE pins rather than scan_en. OpenSTA passes no rising
+# edge through a clock gate that a constant holds open (SE or ENA at 1), so
+# with scan_en at 1 the gated registers would have no clock in this mode.
+# Timing scan_en as a tester input instead would make its paths into the lane
+# domains crossings, which the 940 ps crossing bound cannot hold after the
+# 4.0 ns tester delay.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+# The clock gates' SE pins are held at 0, which leaves each gate to its
+# enable. The clock then takes the same arc through the gate, and the enables
+# are timed as in functional mode.
+set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
 # The reset pins bypass their synchronizers while the chains shift.
 set_case_analysis 1 [get_ports test_mode]
 
@@ -58,6 +67,11 @@ foreach lane $lanes {
   set_input_delay {*}[dict get $outside rx_clk$lane] -max 4000 $lane_inputs
   set_input_delay {*}[dict get $outside rx_clk$lane] -min 0 $lane_inputs
 }
+
+# scan_en at the tester budget
+# Every pin that it drives is held above, so it starts no timed path.
+set_input_delay {*}[dict get $outside core_clk] -max 4000 [get_ports scan_en]
+set_input_delay {*}[dict get $outside core_clk] -min 0 [get_ports scan_en]
 
 # Scan chains, each on its own domain's clock
 set chain 0

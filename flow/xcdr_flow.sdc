@@ -3,7 +3,8 @@
 source [file join $::env(XCDR_HOME) constraints xcdr_func.sdc]
 
 # Free scan_en so that repair also sees the shift paths, whose hold at the fast
-# corner needs buffers. Sign-off holds it at 0 or 1 in each mode.
+# corner needs buffers. Sign-off holds it at 0 in functional mode and the
+# scan flops' SE pins at 1 in shift mode.
 unset_case_analysis [get_ports scan_en]
 
 # Time scan_en against core_clk, but bound its setup by the shift budget

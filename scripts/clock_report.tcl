@@ -22,14 +22,6 @@ proc check {passed message} {
   }
 }
 
-# An ICG whose SE is held at 1 passes no rising edge in OpenSTA, so every
-# gated register would lose its clock. Free scan_en again: with the gate open
-# the clock path through it is the same.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  sta::worst_slack_cmd max
-}
-
 # Collect the sinks: register and macro clock pins, clock gates aside
 set sinks [dict create]
 foreach pin [all_registers -clock_pins] {
