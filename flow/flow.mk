@@ -10,7 +10,7 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/xcdr/base
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route eco final handoff check-floorplan clean-flow
+.PHONY: synth floorplan place cts route eco final handoff handoff-constraints handoff-placed check-floorplan clean-flow
 
 synth:
 	$(FLOW_MAKE) synth
@@ -113,8 +113,48 @@ handoff: final
 	  mv $(FLOW_RESULTS)/xcdr_$$corner.lib $(HANDOFF)/ || exit 1; \
 	done
 	cp $(FLOW_RESULTS)/xcdr.lef $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/
-	cp constraints/xcdr_func.sdc constraints/xcdr_shift.sdc constraints/xcdr_scan_chains.tcl $(HANDOFF)/
+	$(MAKE) handoff-constraints
 	ls -l $(HANDOFF)
+
+# Constraints for any SDC timer, one file for each mode and corner, and the
+# pin order, from the layout in HANDOFF_ODB, HANDOFF_NETLIST and HANDOFF_SPEF.
+# Each SDC is read again in plain OpenSTA, where every port's slacks must
+# equal those of the sign-off SDC on the same layout.
+HANDOFF_ODB ?= $(FLOW_RESULTS)/6_final.odb
+HANDOFF_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+HANDOFF_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+HANDOFF_CHECK = $(FLOW_WORK)/handoff_check
+
+handoff-constraints:
+	mkdir -p $(HANDOFF) $(HANDOFF_CHECK)
+	@status=0; \
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libraries="$(call flow_setting,SLOW_LIB_FILES)"; else libraries="$(call flow_setting,FAST_LIB_FILES)"; fi; \
+	  for mode in func shift; do \
+	    sdc=$(HANDOFF)/xcdr_$${mode}_$$corner.sdc; \
+	    slacks=$(HANDOFF_CHECK)/xcdr_$${mode}_$$corner.slacks; \
+	    FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 XCDR_ODB=$(HANDOFF_ODB) XCDR_SPEF=$(HANDOFF_SPEF) \
+	      XCDR_CORNER=$$corner XCDR_MODE=$$mode XCDR_LIBS="$$libraries" XCDR_HANDOFF_SDC=$$sdc XCDR_SLACKS=$$slacks \
+	      openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/handoff_sdc.tcl || { status=1; continue; }; \
+	    XCDR_NETLIST=$(HANDOFF_NETLIST) XCDR_SPEF=$(HANDOFF_SPEF) XCDR_LIBS="$$libraries" XCDR_HANDOFF_SDC=$$sdc XCDR_SLACKS=$$slacks \
+	      sta -no_init -no_splash -threads $(NUM_CORES) -exit flow/handoff_sdc_check.tcl || status=1; \
+	  done; \
+	done; \
+	FLOW_HOME=$(FLOW_HOME) XCDR_ODB=$(HANDOFF_ODB) XCDR_PIN_ORDER=$(HANDOFF)/xcdr_pin_order.txt \
+	  openroad -no_init -no_splash -exit flow/handoff_pins.tcl || status=1; \
+	exit $$status
+
+# The same from the placed database, with parasitics estimated from
+# placement, to try the constraints and pin order before the final layout
+HANDOFF_PLACED = $(CURDIR)/build/handoff_placed
+
+handoff-placed:
+	mkdir -p $(HANDOFF_PLACED)
+	FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 XCDR_ODB=$(FLOW_RESULTS)/3_place.odb \
+	  XCDR_LIBS="$(call flow_setting,SLOW_LIB_FILES)" XCDR_NETLIST=$(HANDOFF_PLACED)/3_place.v XCDR_SPEF=$(HANDOFF_PLACED)/3_place.spef \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/placed_parasitics.tcl
+	$(MAKE) handoff-constraints HANDOFF=$(HANDOFF_PLACED) HANDOFF_ODB=$(FLOW_RESULTS)/3_place.odb \
+	  HANDOFF_NETLIST=$(HANDOFF_PLACED)/3_place.v HANDOFF_SPEF=$(HANDOFF_PLACED)/3_place.spef
 
 check-floorplan:
 	openroad -no_init -no_splash -threads $(NUM_CORES) -db $(FLOW_RESULTS)/3_place.odb -exit scripts/check_floorplan.tcl
