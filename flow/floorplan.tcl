@@ -6,29 +6,29 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set notch [expr {round($notch_side * $dbu)}]
-set row_start [expr {round(($notch_side + $core_margin) * $dbu)}]
 
-# Start the rows beside the notch a core margin from its vertical edge
-set cut 0
-foreach row [$block getRows] {
-  lassign [$row getOrigin] x y
-  if {$y >= $row_start} continue
-  set site [$row getSite]
-  set sites [expr {([[$row getBBox] xMax] - $row_start) / [$site getWidth]}]
-  set name [$row getName]
-  set orient [$row getOrient]
-  set direction [$row getDirection]
-  set spacing [$row getSpacing]
-  odb::dbRow_destroy $row
-  odb::dbRow_create $block $name $site $row_start $y $orient $direction $sites $spacing
-  incr cut
+# Check that the die is the L and that no row reaches into the notch
+set points [[$block getDieAreaPolygon] getPoints]
+set corners [expr {[$points size] - 1}]
+set die [$block getDieArea]
+if {$corners != 6 || [$die xMax] != round($die_side * $dbu) || [$die yMax] != [$die xMax]} {
+  error "Outline: die has $corners corners in [$die xMax] x [$die yMax], expected the L in a $die_side um square"
 }
-puts "Outline: die $die_side um square, notch $notch_side um square, $cut rows cut"
+set beside 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] < $notch && [$box yMin] < $notch} {
+    error "Outline: row [$row getName] reaches into the notch"
+  }
+  if {[$box yMin] < $notch} {
+    incr beside
+  }
+}
+puts "Outline: L die in a $die_side um square, notch $notch_side um square, $beside rows beside the notch"
 
-# Keep cells out of the notch
-odb::dbBlockage_create $block 0 0 $notch $notch
-
-# Keep wires out of the notch on every routing layer
+# Keep wires out of the notch on every routing layer. Global routing takes
+# gcells that straddle the die's inner edges, so without these the detailed
+# router may place wires a track inside the notch.
 foreach name {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [$tech findLayer $name] 0 0 $notch $notch
 }

@@ -1,4 +1,4 @@
-# Fences off, notch blockage back and scan chains
+# Fences off and scan chains
 
 # Remove the receiver fences once the cells are placed. They only steer the
 # global placer, and the legalizer would otherwise have to fit every later
@@ -16,8 +16,6 @@ foreach region [$block getRegions] {
 }
 
 # Drop the density caps, which only steer the global placer
-source $::env(XCDR_OUTLINE)
-set dbu [$block getDbUnitsPerMicron]
 foreach blockage [$block getBlockages] {
   set density [$blockage getMaxDensity]
   if {$density > 0.0 && $density < 100.0} {
@@ -26,9 +24,9 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-# Restore the notch's placement blockage
-set notch [expr {round($notch_side * $dbu)}]
-odb::dbBlockage_create $block 0 0 $notch $notch
-puts "Outline: notch blockage restored"
+# Leave the notch's placement blockage out from here on. The notch lies
+# outside the die and no row enters it, so the legalizer keeps cells out,
+# and a blockage left in the final DEF would be streamed into the notch of
+# the GDS.
 
 source [file join $::env(XCDR_FLOW) scan_stitch.tcl]

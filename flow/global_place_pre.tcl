@@ -3,7 +3,9 @@
 # Remove the notch's placement blockage while the global placer runs. The
 # placer counts every blockage against each fence as well, which leaves the
 # receiver fences with no room. No row crosses the notch, so no cell can be
-# placed there in the meantime.
+# placed there in the meantime. The floorplan made the blockage for the area
+# outside the L and marks it reserved, which forbids its removal, so the
+# mark is cleared first.
 source $::env(XCDR_OUTLINE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -12,6 +14,7 @@ set removed 0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   if {[$box xMin] == 0 && [$box yMin] == 0 && [$box xMax] == $notch && [$box yMax] == $notch} {
+    $blockage setIsSystemReserved 0
     odb::dbBlockage_destroy $blockage
     incr removed
   }

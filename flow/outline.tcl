@@ -33,11 +33,14 @@ set l_area [expr {($placed_cell_area + $macro_area) / $utilization}]
 set die_side [format %.3f [expr {$outline_grid * round(sqrt($l_area / (1.0 - $notch_share)) / $outline_grid)}]]
 set notch_side [format %.3f [expr {$outline_grid * round(sqrt($notch_share) * $die_side / $outline_grid)}]]
 
-# Rows stop short of the outline, so that no supply rail crosses it
+# Trace the L counterclockwise from the notch's south corner. The notch
+# lies outside the die, and the rows stop short of the outline, so that no
+# supply rail crosses it.
 set core_margin 0.54
 set core_high [format %.3f [expr {$die_side - $core_margin}]]
-set die_area "0 0 $die_side $die_side"
-set core_area "$core_margin $core_margin $core_high $core_high"
+set core_notch [format %.3f [expr {$notch_side + $core_margin}]]
+set die_area "$notch_side 0 $die_side 0 $die_side $die_side 0 $die_side 0 $notch_side $notch_side $notch_side"
+set core_area "$core_notch $core_margin $core_high $core_margin $core_high $core_high $core_margin $core_high $core_margin $core_notch $core_notch $core_notch"
 
 # Keep-out around macros for repeaters and pin access
 set macro_halo 2.16

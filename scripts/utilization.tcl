@@ -18,25 +18,27 @@ if {$block eq "NULL"} {
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
-# Find the notch: the hard placement blockage in the die's southwest corner
-set notches {}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {![$blockage isSoft] && [$box xMin] == [$die xMin] && [$box yMin] == [$die yMin]} {
-    lappend notches $box
-  }
+# Take the area of the L from the die polygon
+set points [[$block getDieAreaPolygon] getPoints]
+set outline {}
+for {set index 0} {$index < [$points size]} {incr index} {
+  set point [$points get $index]
+  lappend outline [list [$point x] [$point y]]
 }
-if {[llength $notches] != 1} {
-  puts "FAIL one hard blockage in the die's southwest corner ([llength $notches] found)"
+if {[llength $outline] > 1 && [lindex $outline 0] eq [lindex $outline end]} {
+  set outline [lrange $outline 0 end-1]
+}
+if {[llength $outline] != 6} {
+  puts "FAIL the die is an L of six corners ([llength $outline] found)"
   exit 1
 }
-set notch [lindex $notches 0]
-set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
-set notch_area [expr {double([$notch getDX]) * [$notch getDY] / $dbu / $dbu}]
-set l_area [expr {$die_area - $notch_area}]
-puts [format "Utilization: die %.2f x %.2f um, notch %.2f x %.2f um, L %.0f um2" \
-  [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] \
-  [expr {double([$notch getDX]) / $dbu}] [expr {double([$notch getDY]) / $dbu}] $l_area]
+set l_area 0.0
+foreach from $outline to [concat [lrange $outline 1 end] [lrange $outline 0 0]] {
+  set l_area [expr {$l_area + double([lindex $from 0]) * [lindex $to 1] - double([lindex $to 0]) * [lindex $from 1]}]
+}
+set l_area [expr {abs($l_area) / 2 / $dbu / $dbu}]
+puts [format "Utilization: L of %.0f um2 in a %.2f x %.2f um box" $l_area \
+  [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
 
 # Sum standard cells, taps and macros, fill aside
 # DECAP cells go with the fill, because the platform's fill list places them.
