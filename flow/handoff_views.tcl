@@ -48,4 +48,7 @@ if { $driven != 0 } {
 }
 
 write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+
+# Write the abstract as the L
+source [file join $::env(XCDR_FLOW) abstract_lef.tcl]
+write_outline_abstract $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef

@@ -41,8 +41,20 @@ set notch [expr {round($notch_side * $dbu)}]
 
 # Outline
 puts "Checking the outline"
-check [expr {[$die xMin] == 0 && [$die yMin] == 0 && [$die xMax] == [$die yMax] && abs([um [$die xMax]] - $die_side) < 0.001}] \
-  "die is a square of $die_side um from the origin ([um [$die xMax]] x [um [$die yMax]])"
+set points [[$block getDieAreaPolygon] getPoints]
+set outline {}
+for {set index 0} {$index < [$points size]} {incr index} {
+  set point [$points get $index]
+  lappend outline [list [$point x] [$point y]]
+}
+if {[llength $outline] > 1 && [lindex $outline 0] eq [lindex $outline end]} {
+  set outline [lrange $outline 0 end-1]
+}
+set corners [lsort -unique $outline]
+set die_dbu [expr {round($die_side * $dbu)}]
+set l_corners [lsort [list [list $notch 0] [list $die_dbu 0] [list $die_dbu $die_dbu] [list 0 $die_dbu] [list 0 $notch] [list $notch $notch]]]
+check [expr {$corners eq $l_corners}] \
+  "die is an L in a $die_side um square without the $notch_side um notch ([llength $corners] corners: [lmap corner $corners {lmap value $corner {um $value}}])"
 
 # Utilization of the L
 puts "Checking utilization of the L"
@@ -61,7 +73,11 @@ foreach inst [$block getInsts] {
     incr unplaced
   }
 }
-set l_area [expr {double([$die dx]) * [$die dy] - double($notch) * $notch}]
+set l_area 0.0
+foreach from $outline to [concat [lrange $outline 1 end] [lrange $outline 0 0]] {
+  set l_area [expr {$l_area + double([lindex $from 0]) * [lindex $to 1] - double([lindex $to 0]) * [lindex $from 1]}]
+}
+set l_area [expr {abs($l_area) / 2}]
 set used [expr {($cell_area + $macro_area) / $l_area}]
 puts [format "  cells and taps %.0f um2, macros %.0f um2, L %.0f um2" \
   [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] [expr {$l_area / $dbu / $dbu}]]
@@ -93,13 +109,13 @@ foreach row [$block getRows] {
   }
 }
 check [expr {$rows_inside == 0}] "no row in the notch ($rows_inside found)"
-set hard_blockage 0
+set notch_blockages 0
 foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft] && [covers_notch [$blockage getBBox]]} {
-    set hard_blockage 1
+  if {[inside_notch [$blockage getBBox]]} {
+    incr notch_blockages
   }
 }
-check $hard_blockage "a hard placement blockage covers the notch"
+check [expr {$notch_blockages == 0}] "no placement blockage is left in the notch, which would be streamed into the GDS ($notch_blockages found)"
 foreach name {M1 M2 M3 M4 M5 M6 M7} {
   set covered 0
   foreach obstruction [$block getObstructions] {
@@ -296,6 +312,125 @@ foreach pin [dict keys $pin_place] {
   }
 }
 check [expr {![llength $unplanned]}] "every port has a planned side ([llength $unplanned] not: [lrange $unplanned 0 4])"
+
+# Abstract
+# Write the abstract from this database as the hand-off does, unless
+# XCDR_ABSTRACT names a LEF to check instead
+puts "Checking the abstract"
+source [file join $root flow abstract_lef.tcl]
+if {[info exists ::env(XCDR_ABSTRACT)] && $::env(XCDR_ABSTRACT) ne ""} {
+  set abstract $::env(XCDR_ABSTRACT)
+} else {
+  set abstract [file join $root build check_floorplan [$block getName].lef]
+  file mkdir [file dirname $abstract]
+  write_outline_abstract $abstract
+}
+puts "Reading $abstract"
+set lef [open $abstract r]
+set lines [split [read $lef] "\n"]
+close $lef
+
+# Collect the macro's size, its pin shapes and its obstructions by layer
+set size {}
+set pin_shapes [dict create]
+set obstructions [dict create]
+set section ""
+set layer ""
+set unread {}
+foreach line $lines {
+  if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> width height]} {
+    set size [list $width $height]
+  } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+    set section pin
+    set pin $name
+  } elseif {[regexp {^\s*OBS\s*$} $line]} {
+    set section obs
+  } elseif {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+  } elseif {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+    switch $section {
+      pin { dict lappend pin_shapes $pin [list $layer $x1 $y1 $x2 $y2] }
+      obs { dict lappend obstructions $layer [list $x1 $y1 $x2 $y2] }
+      default { lappend unread $line }
+    }
+  } elseif {[regexp {^\s*(POLYGON|VIA)\s} $line]} {
+    lappend unread $line
+  }
+}
+check [expr {![llength $unread]}] "every shape of the abstract is read ([llength $unread] not: [lrange $unread 0 1])"
+
+# Area that a list of rectangles covers, overlaps counted once
+proc covered_area {rectangles} {
+  set xs [lsort -real -unique [concat {*}[lmap box $rectangles {list [lindex $box 0] [lindex $box 2]}]]]
+  set ys [lsort -real -unique [concat {*}[lmap box $rectangles {list [lindex $box 1] [lindex $box 3]}]]]
+  set area 0.0
+  foreach x1 [lrange $xs 0 end-1] x2 [lrange $xs 1 end] {
+    foreach y1 [lrange $ys 0 end-1] y2 [lrange $ys 1 end] {
+      set x [expr {($x1 + $x2) / 2.0}]
+      set y [expr {($y1 + $y2) / 2.0}]
+      foreach box $rectangles {
+        lassign $box left bottom right top
+        if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+          set area [expr {$area + ($x2 - $x1) * ($y2 - $y1)}]
+          break
+        }
+      }
+    }
+  }
+  return $area
+}
+
+# Tell whether a rectangle in microns reaches into the notch
+proc in_notch {box} {
+  global notch_side
+  lassign $box left bottom right top
+  return [expr {$left < $notch_side - 0.0005 && $bottom < $notch_side - 0.0005 && $right > 0.0005 && $top > 0.0005}]
+}
+
+set l_microns [expr {$l_area / $dbu / $dbu}]
+check [expr {[llength $size] == 2 && abs([lindex $size 0] - $die_side) < 0.001 && abs([lindex $size 1] - $die_side) < 0.001}] \
+  "abstract SIZE is the L's bounding box, $die_side um square ($size)"
+set overlap [expr {[dict exists $obstructions OVERLAP] ? [dict get $obstructions OVERLAP] : {}}]
+set overlap_area [covered_area $overlap]
+set overlap_notch [llength [lsearch -all -inline -not [lmap box $overlap {in_notch $box}] 0]]
+check [expr {[llength $overlap] && abs($overlap_area - $l_microns) < 0.01 && !$overlap_notch}] \
+  [format "abstract overlap geometry is the L (%d rectangles, %.1f of %.1f um2, %d in the notch)" \
+    [llength $overlap] $overlap_area $l_microns $overlap_notch]
+set in_notch_shapes {}
+dict for {layer boxes} $obstructions {
+  foreach box $boxes {
+    if {[in_notch $box]} {
+      lappend in_notch_shapes "$layer $box"
+    }
+  }
+}
+check [expr {![llength $in_notch_shapes]}] \
+  "no abstract obstruction reaches into the notch ([llength $in_notch_shapes] do: [lrange $in_notch_shapes 0 2])"
+foreach name {M1 M2 M3 M4 M5 M6 M7} {
+  set area [expr {[dict exists $obstructions $name] ? [covered_area [dict get $obstructions $name]] : 0.0}]
+  check [expr {abs($area - $l_microns) < 0.01}] [format "abstract obstructions on %s cover exactly the L (%.1f um2 against %.1f)" $name $area $l_microns]
+}
+set pins_in_notch {}
+set on_vertical 0
+set on_horizontal 0
+dict for {name shapes} $pin_shapes {
+  foreach shape $shapes {
+    if {[in_notch [lrange $shape 1 4]]} {
+      lappend pins_in_notch $name
+    }
+    lassign $shape layer x1 y1 x2 y2
+    if {abs($x1 - $notch_side) < 0.0005 && $y2 <= $notch_side} {
+      incr on_vertical
+    }
+    if {abs($y1 - $notch_side) < 0.0005 && $x2 <= $notch_side} {
+      incr on_horizontal
+    }
+  }
+}
+check [expr {![llength $pins_in_notch]}] "no abstract pin shape lies in the notch ([llength $pins_in_notch] do: [lrange $pins_in_notch 0 3])"
+set lanes_vertical [llength [concat [lane_pins 0] [lane_pins 1]]]
+set lanes_horizontal [llength [concat [lane_pins 2] [lane_pins 3]]]
+check [expr {$on_vertical == $lanes_vertical && $on_horizontal == $lanes_horizontal}] \
+  "abstract lane pins stand on the notch's edges ($on_vertical of $lanes_vertical vertical, $on_horizontal of $lanes_horizontal horizontal)"
 
 # Macros
 puts "Checking macros"
