@@ -83,3 +83,6 @@ export HOLD_SLACK_MARGIN = 10
 # violation is left (passes of 1 to 15 minutes there). Stop at the 30th; the
 # ECO stage reroutes the nets of whatever the router leaves.
 export DETAILED_ROUTE_END_ITERATION = 30
+
+# Final layout
+export PRE_FINAL_REPORT_TCL = $(XCDR_FLOW)/final_pre.tcl

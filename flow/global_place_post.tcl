@@ -1,4 +1,4 @@
-# Fences off and scan chains
+# Fences off, notch blockage back and scan chains
 
 # Remove the receiver fences once the cells are placed. They only steer the
 # global placer, and the legalizer would otherwise have to fit every later
@@ -16,6 +16,8 @@ foreach region [$block getRegions] {
 }
 
 # Drop the density caps, which only steer the global placer
+source $::env(XCDR_OUTLINE)
+set dbu [$block getDbUnitsPerMicron]
 foreach blockage [$block getBlockages] {
   set density [$blockage getMaxDensity]
   if {$density > 0.0 && $density < 100.0} {
@@ -24,9 +26,12 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-# Leave the notch's placement blockage out from here on. The notch lies
-# outside the die and no row enters it, so the legalizer keeps cells out,
-# and a blockage left in the final DEF would be streamed into the notch of
-# the GDS.
+# Restore the notch's placement blockage, which the clock tree builder
+# needs to keep its buffers out of the notch. The final report stage removes
+# it again (final_pre.tcl).
+set notch [expr {round($notch_side * $dbu)}]
+set notch_blockage [odb::dbBlockage_create $block 0 0 $notch $notch]
+$notch_blockage setIsSystemReserved 1
+puts "Outline: notch blockage restored"
 
 source [file join $::env(XCDR_FLOW) scan_stitch.tcl]
