@@ -386,7 +386,9 @@ proc in_notch {box} {
   return [expr {$left < $notch_side - 0.0005 && $bottom < $notch_side - 0.0005 && $right > 0.0005 && $top > 0.0005}]
 }
 
-set l_microns [expr {$l_area / $dbu / $dbu}]
+# Take the L's area from the outline script, not from the database, so that
+# a square database cannot vouch for its own abstract
+set l_microns [expr {$die_side * $die_side - $notch_side * $notch_side}]
 check [expr {[llength $size] == 2 && abs([lindex $size 0] - $die_side) < 0.001 && abs([lindex $size 1] - $die_side) < 0.001}] \
   "abstract SIZE is the L's bounding box, $die_side um square ($size)"
 set overlap [expr {[dict exists $obstructions OVERLAP] ? [dict get $obstructions OVERLAP] : {}}]
