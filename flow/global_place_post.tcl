@@ -26,9 +26,12 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-# Restore the notch's placement blockage
+# Restore the notch's placement blockage, which the clock tree builder
+# needs to keep its buffers out of the notch. The final report stage removes
+# it again (final_pre.tcl).
 set notch [expr {round($notch_side * $dbu)}]
-odb::dbBlockage_create $block 0 0 $notch $notch
+set notch_blockage [odb::dbBlockage_create $block 0 0 $notch $notch]
+$notch_blockage setIsSystemReserved 1
 puts "Outline: notch blockage restored"
 
 source [file join $::env(XCDR_FLOW) scan_stitch.tcl]
