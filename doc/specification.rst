@@ -794,9 +794,11 @@ database, the DEF and the GDS outline (layer 235) are the L. The abstract
 LEF has the bounding box as its SIZE, its obstructions on the L alone and
 the L as OVERLAP geometry. The kit's technology LEF defines no OVERLAP
 layer, so a top that reads the abstract with it keeps the obstructions and
-drops the outline with a warning. Inside the flow the notch keeps a hard
-placement blockage and a routing obstruction on M1 to M7, so that no cell,
-wire or supply strap enters it. The outline is derived in one
+drops the outline with a warning. Inside the flow the floorplan covers the
+notch with a hard placement blockage and an obstruction on every layer, so
+that no cell, wire or supply strap enters it. The blockage is removed before
+the final database is written, and the obstructions before the final DEF.
+The outline is derived in one
 place of the flow from the placed standard-cell area (7,208 um2 at the first
 placement, taps included), the macro area (3,933 um2) and 54% utilization of the
 L.

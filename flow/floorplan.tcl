@@ -26,11 +26,21 @@ foreach row [$block getRows] {
 }
 puts "Outline: L die in a $die_side um square, notch $notch_side um square, $beside rows beside the notch"
 
-# Keep wires out of the notch on every routing layer. Global routing takes
-# gcells that straddle the die's inner edges, so without these the detailed
-# router may place wires a track inside the notch.
+# Check that the floorplan's own obstructions keep wires out of the notch.
+# initialize_floorplan covers the area outside the L on every layer, marked
+# reserved.
 foreach name {M1 M2 M3 M4 M5 M6 M7} {
-  odb::dbObstruction_create $block [$tech findLayer $name] 0 0 $notch $notch
+  set covered 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq [$tech findLayer $name] && [$box xMin] <= 0 && [$box yMin] <= 0 \
+        && [$box xMax] >= $notch && [$box yMax] >= $notch} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    error "Outline: no obstruction covers the notch on $name"
+  }
 }
 
 source [file join $::env(XCDR_FLOW) scan_replace.tcl]
