@@ -22,25 +22,25 @@ of the bounding box, are:
      - x
      - y
    * - south-east of the notch
-     - 93.96
+     - 95.04
      - 0
    * - south-east
-     - 171.72
+     - 173.34
      - 0
    * - north-east
-     - 171.72
-     - 171.72
+     - 173.34
+     - 173.34
    * - north-west
      - 0
-     - 171.72
+     - 173.34
    * - west end of the notch
      - 0
-     - 93.96
+     - 95.04
    * - inner corner
-     - 93.96
-     - 93.96
+     - 95.04
+     - 95.04
 
-The south-west notch, 93.96 x 93.96 um, lies outside the block. The top must
+The south-west notch, 95.04 x 95.04 um, lies outside the block. The top must
 place the SerDes PCS macro in it, against the two notch edges, because the
 lane pins lie on those edges: lanes 0 and 1 on the notch's vertical edge and
 lanes 2 and 3 on its horizontal edge, with each lane's pins next to each other

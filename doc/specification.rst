@@ -799,9 +799,11 @@ notch with a hard placement blockage and an obstruction on every layer, so
 that no cell, wire or supply strap enters it. The blockage is removed before
 the final database is written, and the obstructions before the final DEF.
 The outline is derived in one
-place of the flow from the placed standard-cell area (7,208 um2 at the first
-placement, taps included), the macro area (3,933 um2) and 54% utilization of the
-L.
+place of the flow from a standard-cell area of 7,400 um2 (taps included), the
+macro area (3,933 um2) and 54% utilization of the L. The cell area lies
+midway between the first placement (7,117 um2) and the global-routed layout
+(7,684 um2), since the clock trees and their hold buffers add about 8%, so
+that the placed and the finished design both lie near the target.
 
 .. list-table::
    :header-rows: 1
@@ -809,11 +811,11 @@ L.
    * - Quantity
      - Value
    * - L area
-     - (7,208 + 3,933) / 0.54 = 20,632 um2
+     - (7,400 + 3,933) / 0.54 = 20,987 um2
    * - bounding box
-     - 171.72 x 171.72 um
+     - 173.34 x 173.34 um
    * - notch
-     - 93.96 x 93.96 um (29.9%)
+     - 95.04 x 95.04 um (30.1%)
 
 .. list-table::
    :header-rows: 1

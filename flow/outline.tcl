@@ -1,7 +1,10 @@
 # L outline and macro arrangement
 
-# Standard cells and taps of the placed design, um2, from its first placement
-set placed_cell_area 7208.0
+# Standard cells and taps, um2, midway between the first placement (7,117)
+# and the global-routed layout (7,684), so that the placed and the finished
+# design both lie within the tolerance of the utilization target. The clock
+# trees and their hold buffers add about 8%.
+set placed_cell_area 7400.0
 set utilization 0.54
 
 # The SerDes PCS macro holds this share of the bounding box in the southwest

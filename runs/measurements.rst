@@ -11,6 +11,11 @@ each openroad session, and fails on a miss or on an input it cannot read.
    * - Target
      - Script
      - What it measures
+   * - ``register-clocks``
+     - ``scripts/register_clocks.tcl``
+     - every register and macro clock pin reached by both edges of a clock,
+       in each mode at the slow corner (OpenSTA passes no rising edge
+       through a clock gate that a constant holds open)
    * - ``clock-report``
      - ``scripts/clock_report.tcl``
      - latest and earliest rising clock arrival at every register and macro
@@ -29,8 +34,8 @@ each openroad session, and fails on a miss or on an input it cannot read.
        against 35%
    * - ``utilization``
      - ``scripts/utilization.tcl``
-     - cells, taps and macros over the L's area (the die less the notch
-       blockage), against 54% within 2 points
+     - cells, taps and macros over the area of the L-shaped die, against
+       54% within 2 points
    * - ``scan-shift``
      - ``scripts/scan_shift.py``
      - traces each chain from ``scan_in`` to ``scan_out`` in the netlist and
@@ -55,6 +60,10 @@ Each script was seen failing on a damaged input:
    * - Script
      - Damaged input
      - Result
+   * - register clocks
+     - the shift-mode constraints of commit ``2abf2cd``, which held
+       ``scan_en`` at 1, on the synthesized netlist
+     - ``FAIL 6042 of 9965 clock pins have no clock in shift mode``
    * - clock report
      - a placed database without a tree
      - ``FAIL core_clk has a clock tree (0 of 6528 sinks behind a buffer or
@@ -66,9 +75,8 @@ Each script was seen failing on a damaged input:
      - 40% of cells swapped to SLVT
      - ``FAIL ... 18252 of 45630 cells, 40.0%, limit 35%``
    * - utilization
-     - the notch blockage removed; a third of the cells removed
-     - ``FAIL one hard blockage in the die's southwest corner (0 found)``;
-       ``FAIL utilization of the L is 42.0%, -12.0 points``
+     - a placed database with a square die
+     - ``FAIL the die is an L of six corners (4 found)``
    * - scan shift
      - two scan inputs swapped inside chain 3; one flop's scan enable tied
        to 0
