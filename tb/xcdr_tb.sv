@@ -1831,6 +1831,9 @@ module xcdr_tb;
     what = $sformatf("physical lanes %0d and %0d swap logical lanes %0d and %0d", first, second,
                      current_logical[first], current_logical[second]);
     errors = error_count;
+
+    // Clear the events first, because a bring-up's stream cut may leave its closing error block in EVENTS
+    expect_events(3'b000, {what, ": events before the swap"});
     management.read(REG_LANE_COUNTERS + 16'(first), counters[0]);
     management.read(REG_LANE_COUNTERS + 16'(second), counters[1]);
     wait_after_marker(50.0);
