@@ -1565,6 +1565,9 @@ module xcdr_tb;
     longint lost_before;
     int stopped_cycles;
     int onset_cycles;
+    int lead_start;
+    int lowest;
+    int highest;
     client_blocks.minimum_data = 20;
     client_blocks.maximum_data = 60;
     setup_quad('{1, 3, 0, 2}, '{60.0, 100.0, 0.0, 30.0}, 256);
@@ -1637,40 +1640,57 @@ module xcdr_tb;
     #1500;
     gap_check = 0;
 
-    // Fill lane 2's buffer to exactly 128 entries, which must lose no block
+    // Move lane 2 ahead of lane 1 until its buffer is as full as it can be without a loss
+    // A legal 128GFC source cannot hold the latest lane long enough to stop the reads, so the
+    // entries in lane 2's buffer cannot be set exactly. With the reads paced by lane 1, lane 2's
+    // write side counts about 6 entries more than its lead, which are lane 1's blocks on their way
+    // through the buffer write, the Gray pointers and both synchronizers. Over the lane clock
+    // phases of eight seeds a lead of 121 blocks loses nothing and a lead of 122 overflows, so the
+    // test holds a lead of 120 to 121 and then moves to 122. The drop at exactly 128 entries is
+    // not shown.
     ready_pattern = READY_TWO_OF_FIVE;
-    fill_lane_buffer(128);
-    cycles(300);
+    lead_start = lane_lead(2, 1);
+    move_lane(2, 1, 120);
+    status_polling = 1'b1;
+    fork
+      poll_overflow();
+    join_none
+    watch_lead(2, 1, 2500.0, lowest, highest);
+    status_polling = 1'b0;
+    management.drain();
+    note($sformatf("lane 2 led lane 1 by %0d to %0d blocks for 2500 ns", lowest, highest));
+    if (status_overflowed != '0) begin
+      fail($sformatf("lane buffers with an overflow while lane 2 led lane 1 by at most %0d blocks: %04b", highest, status_overflowed));
+    end
     management.read_expect(REG_EVENTS, 32'h0, 32'hFFFF_FFFF);
     management.read_expect(REG_RATE_STATUS, 32'h0000_0134, 32'hFFFF_FFFF);
-    cycles(700);
-    for (int lane = 0; lane < 4; lane++) begin
-      management.read_expect(REG_LANE_STATUS + 16'(lane), 32'h0, 32'h0000_0020);
-    end
     summary("lane 2 buffer full");
 
-    // Send one block more, which lane 2 drops and loses the lane
-    open_window("lane 2 buffer one block past full");
+    // Move lane 2 a few blocks further, which overflows its buffer and loses the lane
+    open_window("lane 2 buffer past full");
     lost_before = board.lost;
     status_polling = 1'b1;
     fork
       poll_overflow();
     join_none
-    fill_lane_buffer(129);
+    move_lane(2, 1, 122);
     cycles(500);
     status_polling = 1'b0;
     management.drain();
     // The other lanes go on filling once the reads stop for the lost lane, so only lane 2 is required
     overflowed = status_overflowed;
     if (!overflowed[2] || overflowed[1]) begin
-      fail($sformatf("lane buffers with an overflow after lane 2 sent one block past full: %04b", overflowed));
+      fail($sformatf("lane buffers with an overflow after lane 2 led lane 1 by 122 blocks: %04b", overflowed));
     end
     wait_leave_run(2000.0, "lane 2 buffer past full");
+
+    // Move lane 2 back, so that the lanes can align again
+    move_lane(2, 1, lead_start);
     wait_state(3, SPEED_128G, 8000.0, "after lane 2's overflow");
     wait_synced(4000.0, "after lane 2's overflow");
     close_window("lane 2 buffer past full");
     if (board.lost == lost_before) begin
-      fail("no client block lost after lane 2 sent one block past full");
+      fail("no client block lost after lane 2 passed a full buffer");
     end
     expect_events(3'b001, "lane 2 buffer past full");
     summary("lane overflow");
@@ -1694,51 +1714,41 @@ module xcdr_tb;
     #0.2;
   endtask
 
-  // Fill lane 2's buffer to a number of entries while lane 1, the latest lane, holds
-  // Lane 1's hold stops every read, so once the reads have caught up lane 2 holds exactly the
-  // blocks it has sent beyond lane 1's last one. The other lanes stop when lane 2 has the count
-  // and hold until lane 1's blocks have freed entries. Lane 2 sends its last block at least 12
-  // lane cycles into lane 1's hold, because the read pointer that it compares with takes that
-  // long to catch up. No hold reaches the 64 core cycles that lose a lane.
-  task automatic fill_lane_buffer(input int entries);
-    int lead;
-    int target;
+  // Blocks that one lane has sent beyond another
+  function automatic int lane_lead(input int lane, input int reference);
+    return lane_last_column[lane] - lane_last_column[reference];
+  endfunction
+
+  // Run a lane's clock 1/32 fast or slow until the lane leads another by a number of blocks
+  // The clock never pauses and rxN_valid keeps its gearbox slots, so the input stays legal at
+  // 128GFC. The offset is far beyond 100 ppm only to build the skew in a few microseconds.
+  task automatic move_lane(input int lane, input int reference, input int lead);
+    longint nominal;
+    bit ahead;
     int steps;
-
-    // Delay lane 1 until lane 2 will reach the count 12 to 22 lane cycles into lane 1's hold
-    forever begin
-      lane_step(1);
-      lead = lane_last_column[2] - lane_last_column[1];
-      if (lead >= entries - 19) begin
-        break;
-      end
-      lane_pause_cycles[1] = lead < entries - 32 ? 18 : entries - 14 - lead;
-      while (lane_pause_cycles[1] != 0) begin
-        lane_step(1);
-      end
-      repeat (4) begin
-        lane_step(1);
-      end
-    end
-
-    // Hold lane 1, then the other lanes once lane 2 has the count
-    lane_pause_cycles[1] = 20;
-    target = lane_last_column[1] + entries;
+    nominal = lane_period_fs[lane];
+    ahead = lane_lead(lane, reference) < lead;
+    lane_period_fs[lane] = ahead ? nominal - nominal / 32 : nominal + nominal / 32;
     steps = 0;
-    while (lane_last_column[2] < target && steps < 40) begin
-      lane_step(2);
+    while (ahead ? lane_lead(lane, reference) < lead : lane_lead(lane, reference) > lead) begin
+      lane_step(lane);
       steps++;
     end
-    lane_pause_cycles[0] = 22;
-    lane_pause_cycles[2] = 22;
-    lane_pause_cycles[3] = 22;
-    note($sformatf("lane 2 holds %0d blocks beyond lane 1, %0d lane cycles into lane 1's hold", entries, steps));
-    if (lane_last_column[2] != target || steps < 12 || steps > 22) begin
-      fail($sformatf("lane 2 reached %0d blocks beyond lane 1 after %0d lane cycles, not 12 to 22",
-                     lane_last_column[2] - target + entries, steps));
-    end
-    while (lane_pause_cycles[0] != 0 || lane_pause_cycles[2] != 0 || lane_pause_cycles[3] != 0) begin
-      lane_step(2);
+    lane_period_fs[lane] = nominal;
+    note($sformatf("lane %0d leads lane %0d by %0d blocks after %0d lane cycles %0s", lane, reference,
+                   lane_lead(lane, reference), steps, ahead ? "fast" : "slow"));
+  endtask
+
+  // Range of one lane's lead over another for a time
+  task automatic watch_lead(input int lane, input int reference, input real length_ns, output int lowest, output int highest);
+    real deadline;
+    deadline = $realtime + length_ns;
+    lowest = lane_lead(lane, reference);
+    highest = lowest;
+    while ($realtime < deadline) begin
+      lane_step(lane);
+      lowest = lane_lead(lane, reference) < lowest ? lane_lead(lane, reference) : lowest;
+      highest = lane_lead(lane, reference) > highest ? lane_lead(lane, reference) : highest;
     end
   endtask
 

@@ -18,7 +18,6 @@ module xcdr_tb_lane_tx #(
   int header_countdown = 0;
   logic [57:0] history = '0;
   int marker_credit = 0;
-  int pause_debt = 0;
   int presented_position = -1;
   int presented_marker = -1;
   logic [65:0] next_block = '0;
@@ -93,7 +92,6 @@ module xcdr_tb_lane_tx #(
       cycle = 0;
       lane_index = 0;
       marker_credit = 0;
-      pause_debt = 0;
       position = lane_first_position[LANE];
       header_countdown = lane_bad_header_spacing[LANE];
     end
@@ -105,16 +103,6 @@ module xcdr_tb_lane_tx #(
       cycle_valid = 1'b1;
     end
 
-    // Hold the lane without losing a block, and send the held blocks in spare slots after the hold
-    if (cycle_valid && lane_pause_cycles[LANE] > 0) begin
-      lane_pause_cycles[LANE]--;
-      pause_debt++;
-      return;
-    end
-    if (!cycle_valid && pause_debt > 0 && lane_pause_cycles[LANE] == 0) begin
-      pause_debt--;
-      cycle_valid = 1'b1;
-    end
     if (!cycle_valid) begin
       return;
     end
