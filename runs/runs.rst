@@ -246,6 +246,21 @@ standard cells and taps, without the 3,933 um2 of macros.
      - as run 15 at global routing
      - as run 15 at global routing
 
+   * - 17
+     - ``e2c1532`` from a clean clone, ``make signoff NUM_CORES=10`` (the
+       first try, ``601ce0b``, on the 171.72 um L, stopped in detailed
+       routing at 56.2% of the L)
+     - mended RTL, shift constraints on the scan flops' SE pins, the die
+       the L itself (173.34 um); global routing; detailed routing under way
+     - -0.23 at global routing (one endpoint)
+     - -0.0002
+     - +9.70 at global routing, fast corner (3,431 hold buffers at the tree
+       stage, 1,022 at global routing)
+     - none (27.55% of resources)
+     - not yet routed
+     - 54,947 standard cells at global routing
+     - 7,751 with taps at global routing
+
 How the runs went
 -----------------
 
@@ -339,6 +354,12 @@ targets, as they have in every run.
 Run 16 (``run16_clean_rebuild.rst``) is ``make signoff`` from a clean
 checkout of commit ``7cfac0b``, which holds run 15's flow.
 
+Run 17 (``run17_mended_rtl.rst``) lays out the RTL with the 128GFC lane
+gap, lane move and latency mends, the shift constraints that give every
+register a clock, and the die as the L itself. Its first try, on the
+earlier L, read 56.2% of the L at global routing, so the L was sized again
+from the cell area midway between placement and global routing.
+
 Records
 -------
 
@@ -378,3 +399,6 @@ Records
   run 15's detailed routing, ECO stage and sign-off run
 * ``run16_clean_rebuild.rst``: ``make signoff`` from a clean checkout of
   run 15's flow
+* ``run17_mended_rtl.rst``: the mended RTL on the L-shaped die, the
+  outline sized again after its first try, and ``make signoff`` from a
+  clean clone
