@@ -308,8 +308,10 @@ but not its complements counts as a marker error, and that block is passed on
 as an ordinary control block. A marker whose lane number differs from the one
 before it on the same lane also counts as a marker error, but it is still
 taken as a marker and the lane takes the new number, so that the lane map
-follows a lane that was moved. The first marker after a lane reset, a loss
-of lock or a return to 128GFC is never a lane number error. The lane's
+follows a lane that was moved. The merge applies the new number from the
+read of the marker row on (see Stream order and flags). The first marker
+after a lane reset, a loss of lock or a return to 128GFC is never a lane
+number error. The lane's
 ``marker_seen`` status is set by a marker and cleared when the lane loses lock
 or leaves 128GFC.
 
