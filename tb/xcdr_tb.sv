@@ -210,6 +210,32 @@ module xcdr_tb;
     end
   end
 
+  // Time the low rxN_valid cycles at the pins against the gearbox rule
+  // A span is the number of rx cycles from one low cycle to the second low after it.
+  longint pin_cycle [4] = '{0, 0, 0, 0};
+  longint pin_lows [4][2] = '{'{-1000, -1000}, '{-1000, -1000}, '{-1000, -1000}, '{-1000, -1000}};
+  longint pin_closest_span [4] = '{1000, 1000, 1000, 1000};
+  int pin_broken_spans [4] = '{0, 0, 0, 0};
+
+  function automatic void pin_sample(input int lane, input logic valid);
+    if (!valid) begin
+      if (pin_cycle[lane] - pin_lows[lane][0] < pin_closest_span[lane]) begin
+        pin_closest_span[lane] = pin_cycle[lane] - pin_lows[lane][0];
+      end
+      if (pin_cycle[lane] - pin_lows[lane][0] < 66) begin
+        pin_broken_spans[lane]++;
+      end
+      pin_lows[lane][0] = pin_lows[lane][1];
+      pin_lows[lane][1] = pin_cycle[lane];
+    end
+    pin_cycle[lane]++;
+  endfunction
+
+  always @(posedge rx_clk0) pin_sample(0, rx0_valid);
+  always @(posedge rx_clk1) pin_sample(1, rx1_valid);
+  always @(posedge rx_clk2) pin_sample(2, rx2_valid);
+  always @(posedge rx_clk3) pin_sample(3, rx3_valid);
+
   // Report the first rise of map_valid after the initial reset
   initial begin
     int count;
@@ -1774,7 +1800,6 @@ module xcdr_tb;
     string what;
     longint closes;
     longint errors;
-    logic [31:0] value;
     wait_after_marker(300.0);
     what = lost_blocks > 0 ? $sformatf("lane %0d loses %0d blocks to rxN_valid low", lane, lost_blocks)
                            : $sformatf("lane %0d clock stopped for %0.1f ns", lane, stop_ns);
@@ -1791,7 +1816,12 @@ module xcdr_tb;
       lane_enable[lane] = 1'b1;
     end
 
-    // Expect the loss long before the next marker could show an alignment error
+    expect_gap_loss(what, closes, errors);
+  endtask
+
+  // Expect a lane loss long before the next marker could show an alignment error, then traffic in order
+  task automatic expect_gap_loss(input string what, input longint closes, input longint errors);
+    logic [31:0] value;
     wait_leave_run(250.0, what);
     wait_state(3, SPEED_128G, 8000.0, {what, ": RUN"});
     wait_synced(4000.0, what);
@@ -1809,6 +1839,69 @@ module xcdr_tb;
                    what, error_count == errors ? "passed" : "FAILED", board.closes - closes, board.lost));
   endtask
 
+  // Wait until a lane's transmitter has placed its extra low cycle
+  task automatic wait_extra_low(input int lane, input real timeout_ns, input string what);
+    real deadline;
+    deadline = $realtime + timeout_ns;
+    while (lane_extra_low[lane] != 0) begin
+      if ($realtime > deadline) begin
+        fail($sformatf("%s: no rx cycle for the extra low within %0.0f ns", what, timeout_ns));
+        lane_extra_low[lane] = 0;
+        return;
+      end
+      cycles(1);
+    end
+    note($sformatf("%s: rx%0d_valid held low at %0.3f ns", what, lane, lane_extra_low_ns[lane]));
+  endtask
+
+  // Check the closest span of three low cycles at the pins since the extra low was asked for
+  task automatic check_spans(input int lane, input longint span, input int broken, input string what);
+    lane_edge(lane, 1'b1);
+    lane_edge(lane, 1'b1);
+    if (pin_closest_span[lane] != span || pin_broken_spans[lane] != broken) begin
+      fail($sformatf("%s: closest span of three low cycles %0d and %0d spans under 66 at the pins, expected %0d and %0d",
+                     what, pin_closest_span[lane], pin_broken_spans[lane], span, broken));
+    end
+  endtask
+
+  // Extra low cycles on one lane at the edge of the gearbox rule
+  // The gearbox lows fall at rx cycles t and t+1 of every 66, so an extra low at t+66 is legal
+  // only where a spare marker slot has left that cycle valid. The transmitter holds its block
+  // in the extra low cycle and loses nothing.
+  task automatic gearbox_edge(input int lane);
+    string what;
+    longint closes;
+    longint errors;
+
+    // Hold at t+66, two lows in every 66 cycles, which must keep the lane
+    wait_after_marker(300.0);
+    what = $sformatf("lane %0d low at t, t+1 and t+66", lane);
+    errors = error_count;
+    pin_closest_span[lane] = 1000;
+    pin_broken_spans[lane] = 0;
+    lane_extra_low[lane] = 66;
+    wait_extra_low(lane, 4000.0, what);
+    check_spans(lane, 66, 0, what);
+    wait_marker_passed();
+    #500;
+    management.read_expect(REG_EVENTS, 32'h0, 32'hFFFF_FFFF);
+    management.read_expect(REG_RATE_STATUS, 32'h0000_0134, 32'hFFFF_FFFF);
+    note($sformatf("%s: %0s", what, error_count == errors ? "passed" : "FAILED"));
+
+    // Hold at t+65, the third low within 66 cycles, which must lose the lane
+    wait_after_marker(300.0);
+    what = $sformatf("lane %0d low at t, t+1 and t+65", lane);
+    closes = board.closes;
+    errors = error_count;
+    open_window(what);
+    pin_closest_span[lane] = 1000;
+    pin_broken_spans[lane] = 0;
+    lane_extra_low[lane] = 65;
+    wait_extra_low(lane, 1000.0, what);
+    check_spans(lane, 65, 1, what);
+    expect_gap_loss(what, closes, errors);
+  endtask
+
   // Short gaps on one lane at a time while the mapper takes every block
   task automatic test_lane_gap();
     int lost_blocks [6] = '{2, 5, 9, 3, 7, 4};
@@ -1824,6 +1917,9 @@ module xcdr_tb;
     end
     for (int i = 0; i < 5; i++) begin
       short_gap((i + 1) % 4, 0, stop_ns[i]);
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      gearbox_edge(lane);
     end
     check_quad_status("after the gaps");
     summary("lane gaps");

@@ -25,6 +25,10 @@ module xcdr_tb_lane_tx #(
   int next_position = -1;
   int next_marker = -1;
   bit gap_open = 1'b0;
+  longint edge_count = 0;
+  longint low_edges [2] = '{-1000, -1000};
+  bit hold_now = 1'b0;
+  bit low_given_up = 1'b0;
 
   initial begin
     block = '0;
@@ -67,6 +71,7 @@ module xcdr_tb_lane_tx #(
     if (lane_restart[LANE]) begin
       lane_restart[LANE] = 1'b0;
       started = 1'b0;
+      low_given_up = 1'b0;
     end
 
     // Send random blocks with valid headers on a lane that the speed does not use
@@ -101,6 +106,22 @@ module xcdr_tb_lane_tx #(
     if (!cycle_valid && marker_credit >= 16384) begin
       marker_credit -= 16384;
       cycle_valid = 1'b1;
+    end
+
+    if (!cycle_valid && low_given_up) begin
+      cycle_valid = 1'b1;
+    end
+    low_given_up = 1'b0;
+
+    // Hold the block for one cycle where the test places an extra low cycle
+    // A gearbox low in the next cycle is given up, so the extra low moves that low one cycle
+    // earlier, breaks the gearbox rule at most once and loses no slot.
+    if (cycle_valid && hold_now) begin
+      hold_now = 1'b0;
+      low_given_up = (cycle % 66) >= 64;
+      lane_extra_low[LANE] = 0;
+      lane_extra_low_ns[LANE] = $realtime;
+      return;
     end
 
     if (!cycle_valid) begin
@@ -185,11 +206,21 @@ module xcdr_tb_lane_tx #(
     end
 
     // Catch up on the cycles that the far end sent while this clock stood still
+    hold_now = 1'b0;
     while (handled < skipped) begin
       handled++;
       step();
     end
+
+    // Place an extra low cycle a set number of rx cycles after the earlier of the last two
+    hold_now = lane_extra_low[LANE] > 0 && edge_count - low_edges[0] == lane_extra_low[LANE];
     step();
+    hold_now = 1'b0;
+    if (!next_valid) begin
+      low_edges[0] = low_edges[1];
+      low_edges[1] = edge_count;
+    end
+    edge_count++;
     block <= next_block;
     valid <= next_valid;
     presented_position = next_valid ? next_position : -1;

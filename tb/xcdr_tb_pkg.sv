@@ -94,6 +94,7 @@ package xcdr_tb_pkg;
   int lane_bad_header_spacing [4] = '{0, 0, 0, 0};
   int lane_bad_markers [4] = '{0, 0, 0, 0};
   int lane_silent_cycles [4] = '{0, 0, 0, 0};
+  int lane_extra_low [4] = '{0, 0, 0, 0};
   int lane_injected_headers [4] = '{0, 0, 0, 0};
   int lane_move_marker [4] = '{-1, -1, -1, -1};
   int lane_move_logical [4] = '{0, 0, 0, 0};
@@ -104,6 +105,7 @@ package xcdr_tb_pkg;
   int lane_last_position [4] = '{-1, -1, -1, -1};
   int lane_last_column [4] = '{-1, -1, -1, -1};
   int lane_resume_position [4] = '{-1, -1, -1, -1};
+  real lane_extra_low_ns [4] = '{0.0, 0.0, 0.0, 0.0};
 
   // Word transmitter controls
   int word_mode = 0;
