@@ -1693,6 +1693,18 @@ module xcdr_tb;
     summary("lane 2 buffer full");
 
     // Move lane 2 a few blocks further, which overflows its buffer and loses the lane
+    // A macro write enable stuck high is not shown here. It rewrites the entry at the write
+    // pointer in every rx cycle without a write, and only a full buffer has an unread entry there.
+    // When the first full cycle brings a block, that block is dropped and the rewrite lands one rx
+    // cycle after the hole flag rises, while the last group passed on before the close was read
+    // from the macro by the first core edge after that rise. A rewritten entry therefore reaches
+    // the mapper only when the buffer fills just before a cycle without a write (a gearbox low or
+    // a marker) and the reads, stalled by the mapper for at least the pointer synchronizer delay,
+    // resume within one to three core cycles of the drop. Legal input allows this, but the ports
+    // do not show when to resume the mapper, so no test sets it up. The mapper stop above resumes
+    // the reads long after the close. With the reads paced by the latest lane, as here, the only
+    // pause as long as the read pointer's way to the write side (about 9 ns) is a marker next to
+    // that lane's gearbox pair, and the same coincidences would be needed around it.
     open_window("lane 2 buffer past full");
     lost_before = board.lost;
     status_polling = 1'b1;
