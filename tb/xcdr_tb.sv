@@ -210,6 +210,32 @@ module xcdr_tb;
     end
   end
 
+  // Time the low rxN_valid cycles at the pins against the gearbox rule
+  // A span is the number of rx cycles from one low cycle to the second low after it.
+  longint pin_cycle [4] = '{0, 0, 0, 0};
+  longint pin_lows [4][2] = '{'{-1000, -1000}, '{-1000, -1000}, '{-1000, -1000}, '{-1000, -1000}};
+  longint pin_closest_span [4] = '{1000, 1000, 1000, 1000};
+  int pin_broken_spans [4] = '{0, 0, 0, 0};
+
+  function automatic void pin_sample(input int lane, input logic valid);
+    if (!valid) begin
+      if (pin_cycle[lane] - pin_lows[lane][0] < pin_closest_span[lane]) begin
+        pin_closest_span[lane] = pin_cycle[lane] - pin_lows[lane][0];
+      end
+      if (pin_cycle[lane] - pin_lows[lane][0] < 66) begin
+        pin_broken_spans[lane]++;
+      end
+      pin_lows[lane][0] = pin_lows[lane][1];
+      pin_lows[lane][1] = pin_cycle[lane];
+    end
+    pin_cycle[lane]++;
+  endfunction
+
+  always @(posedge rx_clk0) pin_sample(0, rx0_valid);
+  always @(posedge rx_clk1) pin_sample(1, rx1_valid);
+  always @(posedge rx_clk2) pin_sample(2, rx2_valid);
+  always @(posedge rx_clk3) pin_sample(3, rx3_valid);
+
   // Report the first rise of map_valid after the initial reset
   initial begin
     int count;
@@ -1667,6 +1693,18 @@ module xcdr_tb;
     summary("lane 2 buffer full");
 
     // Move lane 2 a few blocks further, which overflows its buffer and loses the lane
+    // A macro write enable stuck high is not shown here. It rewrites the entry at the write
+    // pointer in every rx cycle without a write, and only a full buffer has an unread entry there.
+    // When the first full cycle brings a block, that block is dropped and the rewrite lands one rx
+    // cycle after the hole flag rises, while the last group passed on before the close was read
+    // from the macro by the first core edge after that rise. A rewritten entry therefore reaches
+    // the mapper only when the buffer fills just before a cycle without a write (a gearbox low or
+    // a marker) and the reads, stalled by the mapper for at least the pointer synchronizer delay,
+    // resume within one to three core cycles of the drop. Legal input allows this, but the ports
+    // do not show when to resume the mapper, so no test sets it up. The mapper stop above resumes
+    // the reads long after the close. With the reads paced by the latest lane, as here, the only
+    // pause as long as the read pointer's way to the write side (about 9 ns) is a marker next to
+    // that lane's gearbox pair, and the same coincidences would be needed around it.
     open_window("lane 2 buffer past full");
     lost_before = board.lost;
     status_polling = 1'b1;
@@ -1774,7 +1812,6 @@ module xcdr_tb;
     string what;
     longint closes;
     longint errors;
-    logic [31:0] value;
     wait_after_marker(300.0);
     what = lost_blocks > 0 ? $sformatf("lane %0d loses %0d blocks to rxN_valid low", lane, lost_blocks)
                            : $sformatf("lane %0d clock stopped for %0.1f ns", lane, stop_ns);
@@ -1791,7 +1828,12 @@ module xcdr_tb;
       lane_enable[lane] = 1'b1;
     end
 
-    // Expect the loss long before the next marker could show an alignment error
+    expect_gap_loss(what, closes, errors);
+  endtask
+
+  // Expect a lane loss long before the next marker could show an alignment error, then traffic in order
+  task automatic expect_gap_loss(input string what, input longint closes, input longint errors);
+    logic [31:0] value;
     wait_leave_run(250.0, what);
     wait_state(3, SPEED_128G, 8000.0, {what, ": RUN"});
     wait_synced(4000.0, what);
@@ -1809,6 +1851,69 @@ module xcdr_tb;
                    what, error_count == errors ? "passed" : "FAILED", board.closes - closes, board.lost));
   endtask
 
+  // Wait until a lane's transmitter has placed its extra low cycle
+  task automatic wait_extra_low(input int lane, input real timeout_ns, input string what);
+    real deadline;
+    deadline = $realtime + timeout_ns;
+    while (lane_extra_low[lane] != 0) begin
+      if ($realtime > deadline) begin
+        fail($sformatf("%s: no rx cycle for the extra low within %0.0f ns", what, timeout_ns));
+        lane_extra_low[lane] = 0;
+        return;
+      end
+      cycles(1);
+    end
+    note($sformatf("%s: rx%0d_valid held low at %0.3f ns", what, lane, lane_extra_low_ns[lane]));
+  endtask
+
+  // Check the closest span of three low cycles at the pins since the extra low was asked for
+  task automatic check_spans(input int lane, input longint span, input int broken, input string what);
+    lane_edge(lane, 1'b1);
+    lane_edge(lane, 1'b1);
+    if (pin_closest_span[lane] != span || pin_broken_spans[lane] != broken) begin
+      fail($sformatf("%s: closest span of three low cycles %0d and %0d spans under 66 at the pins, expected %0d and %0d",
+                     what, pin_closest_span[lane], pin_broken_spans[lane], span, broken));
+    end
+  endtask
+
+  // Extra low cycles on one lane at the edge of the gearbox rule
+  // The gearbox lows fall at rx cycles t and t+1 of every 66, so an extra low at t+66 is legal
+  // only where a spare marker slot has left that cycle valid. The transmitter holds its block
+  // in the extra low cycle and loses nothing.
+  task automatic gearbox_edge(input int lane);
+    string what;
+    longint closes;
+    longint errors;
+
+    // Hold at t+66, two lows in every 66 cycles, which must keep the lane
+    wait_after_marker(300.0);
+    what = $sformatf("lane %0d low at t, t+1 and t+66", lane);
+    errors = error_count;
+    pin_closest_span[lane] = 1000;
+    pin_broken_spans[lane] = 0;
+    lane_extra_low[lane] = 66;
+    wait_extra_low(lane, 4000.0, what);
+    check_spans(lane, 66, 0, what);
+    wait_marker_passed();
+    #500;
+    management.read_expect(REG_EVENTS, 32'h0, 32'hFFFF_FFFF);
+    management.read_expect(REG_RATE_STATUS, 32'h0000_0134, 32'hFFFF_FFFF);
+    note($sformatf("%s: %0s", what, error_count == errors ? "passed" : "FAILED"));
+
+    // Hold at t+65, the third low within 66 cycles, which must lose the lane
+    wait_after_marker(300.0);
+    what = $sformatf("lane %0d low at t, t+1 and t+65", lane);
+    closes = board.closes;
+    errors = error_count;
+    open_window(what);
+    pin_closest_span[lane] = 1000;
+    pin_broken_spans[lane] = 0;
+    lane_extra_low[lane] = 65;
+    wait_extra_low(lane, 1000.0, what);
+    check_spans(lane, 65, 1, what);
+    expect_gap_loss(what, closes, errors);
+  endtask
+
   // Short gaps on one lane at a time while the mapper takes every block
   task automatic test_lane_gap();
     int lost_blocks [6] = '{2, 5, 9, 3, 7, 4};
@@ -1824,6 +1929,9 @@ module xcdr_tb;
     end
     for (int i = 0; i < 5; i++) begin
       short_gap((i + 1) % 4, 0, stop_ns[i]);
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      gearbox_edge(lane);
     end
     check_quad_status("after the gaps");
     summary("lane gaps");
