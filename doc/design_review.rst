@@ -237,9 +237,10 @@ Found during implementation
        cycle within 66 sets the lane's hole flag, a lane toggle that stands
        for four core cycles counts as a stopped clock, and a hole flag seen
        in ``WAIT_LOCK`` flushes and aligns again.
-     - ``lane_gap`` (run under ``lane_faults``). A stop that loses exactly
-       one block and is seen as a four-cycle toggle interval is not
-       detected.
+     - ``lane_gap`` (run under ``lane_faults``), with lows at the last
+       cycle inside and the first cycle outside the 66-cycle window. A stop
+       that loses exactly one block and is seen as a four-cycle toggle
+       interval is not detected.
    * - IM-8
      - Two lanes that swapped logical lanes at a marker row passed 3 to 30
        blocks out of order, because the merge applied the new lane map to
