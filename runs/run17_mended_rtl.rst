@@ -82,4 +82,48 @@ clock at every one of 10,022 register and macro clock pins in both modes,
 and ``signoff run --early`` passed lock, placement, constrained,
 exceptions and sdc (SIGNOFF PARTIAL, as an early run is).
 
-Detailed routing started at 04:21 on 10 threads.
+``.ci/run`` in a clean clone of commit ``15e22d3`` placed the design at 4
+threads and wrote a ``3_place.odb`` identical to this run's, placed at 10.
+
+Detailed routing
+----------------
+
+Detailed routing started at 04:21 on 10 threads. Violations after each
+router pass, as the router's log gives them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 3
+     - 5
+     - 8
+     - 11
+     - 14
+     - 17
+   * - Violations
+     - 30,074
+     - 8,467
+     - 3,498
+     - 1,621
+     - 851
+     - 429
+     - 286
+     - 211
+
+From pass 10 on, the violations stand in the channel between the register
+file columns and east of it (x 130 to 150 um, y 120 to 160 um), as on
+earlier layouts: 310 end-of-line keep-out, 168 shorts, 76 end-of-line
+spacing, 71 metal spacing, 49 cut spacing and 7 others, 681 in all, after
+pass 10. A pass now takes
+about ten minutes, and the router stops at its 30th pass.
+
+Not yet run
+-----------
+
+When this record was written the router was at its 18th pass. The ECO
+stage, fill, GDS, extraction, the whole sign-off run in both modes, the
+project's measurements (``make measure``) and ``make handoff`` on the
+finished layout have not run. The run goes on from the saved stages.
