@@ -62,6 +62,7 @@ module xcdr_lane_merge
   logic                   item_valid;
   logic [2:0]             item_count;
   logic                   room_for_one;
+  logic                   room_for_insert;
   logic [COUNT_WIDTH-1:0] load_base;
   logic [COUNT_WIDTH-1:0] load_next;
 
@@ -181,6 +182,9 @@ module xcdr_lane_merge
                    + COUNT_WIDTH'(read_issued)
                    + COUNT_WIDTH'(read_allowed);
   assign room_for_one = (load_base < COUNT_WIDTH'(REORDER_DEPTH));
+  // An insertion never takes the last free entry, so that load_next stays within the
+  // window with the insertion counted and the next read is granted.
+  assign room_for_insert = (load_base + COUNT_WIDTH'(1) < COUNT_WIDTH'(REORDER_DEPTH));
 
   // Choose the item of this cycle
   assign take_group = group_valid & (stream_state == STREAM_OPEN) & ~close_request;
@@ -190,7 +194,7 @@ module xcdr_lane_merge
                 & ~idle_inserted
                 & (stream_state == STREAM_OPEN)
                 & ~close_request
-                & room_for_one;
+                & room_for_insert;
   assign close_item = close_request & (stream_state == STREAM_OPEN) & room_for_one;
   assign item_valid = take_group | insert | close_item;
 
