@@ -94,10 +94,13 @@ A lane's input is taken only after its reset has ended and its configuration
 for the current speed has been acknowledged. Blocks before the lane gains block
 lock are not passed on.
 
-At 128GFC ``rxN_valid`` must follow the 64b/66b gearbox, low in at most two of
-any 66 consecutive cycles. A lane with more low cycles, or whose clock stops for
-a few cycles, is taken to have lost blocks, and the stream is cut as for any
-lost lane, even if the transmitter held the lane without losing a block.
+At 128GFC ``rxN_valid`` must follow the 64b/66b gearbox, low in exactly two of
+every 66 consecutive cycles, as the gearbox gives. A lane with more low cycles
+is taken to have lost blocks, and the stream is cut as for any lost lane, even
+if the transmitter held the lane without losing a block. A clock stop that
+loses two blocks or more is a lost lane at once. One that loses exactly one
+block can go unseen, and the lane is then out of step, with misordered blocks
+at the output, until the next marker gives an alignment error.
 
 Mapper output
 -------------
@@ -116,7 +119,8 @@ a time in stream order, with these changes:
 * at 16GFC and 32GFC, after a gap in the lane's input (``rxN_valid`` low or
   ``rx_clk0`` stopped while the client went on sending), the first block can be
   garbled, because the descrambler is self-synchronizing, and its sync header
-  is kept; at 128GFC a gap on a lane cuts the stream (see Lane inputs);
+  is kept; at 128GFC a gap on a lane cuts the stream, except for the clock
+  stop that loses exactly one block (see Lane inputs);
 * when the stream is cut (speed change, lane loss), one error block follows
   unless the last block passed on was an idle block, and the 257-bit block is
   completed with idle blocks;
