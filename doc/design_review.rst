@@ -192,7 +192,8 @@ Found during implementation
      - Insertions that complete an entry were not counted against the window's
        room, so with the transcoder stalled a fifth entry overwrote one.
      - medium
-     - An insertion needs room as a read does.
+     - Insertions are counted against the window's room, and an insertion
+       needs room for two entries (IM-10).
      - Murphi read-side model, ``mapper_pause``
    * - IM-4
      - ``map_ready`` fanned out to 514 output multiplexers and missed the 420 ps
@@ -258,3 +259,12 @@ Found during implementation
        buffers every 257-bit block ends in the row of its latest block.
      - ``latency`` (run under ``fc128_workload``, largest latency of any
        block on the latest lane)
+   * - IM-10
+     - An insertion could take the last free window entry. With
+       ``REORDER_DEPTH`` 4 and the mapper reading in every cycle, insertions
+       every second cycle took each entry that the transcoder freed, no read
+       was granted again and a lane buffer overflowed.
+     - high
+     - An insertion needs room for two entries, so it never takes the last
+       free entry. The closing item of a stream close needs room for one.
+     - Murphi read-side model

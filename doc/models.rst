@@ -10,7 +10,7 @@ state checker Rumur. A Python reference model covers the data formats of the
 specification and writes the test vectors that the testbench reads.
 
 You run all of them with ``make -C model`` (the top-level target ``make model``
-calls it). The run is outside CI and takes about four minutes. It needs the
+calls it). The run is outside CI and takes about six minutes. It needs the
 Debian package ``rumur`` and a C compiler. Each Murphi model is turned into C,
 compiled with ``cc -O2 -mcx16`` and run with two threads. A model that reports
 an error, runs longer than five minutes or cannot be built fails the run.
@@ -231,6 +231,10 @@ The model checks that:
 * A window entry is never overwritten, and one cycle never forms two entries.
 * From every state window entries can go on being formed (liveness), and no
   state is stuck.
+* While the fill stays below the low mark, so that the merge is asked to insert
+  in every cycle, from every state a read can still be issued (liveness). A
+  rule holds the fill there from any state on. Insertion is otherwise a free
+  choice, and a cycle without it would always let a read through.
 
 The block contents are left undefined. The idle flag is chosen when the merge
 takes a block, which the read side cannot tell from a choice at the write, and
@@ -253,28 +257,37 @@ Decisions where the specification is silent:
 * The room test counts the reads in the address, macro and read data stages
   against the free window entries. An entry that the transcoder takes in the
   same cycle is not counted as free.
+* In a cycle in which an entry is stored the transcoder takes none. To the
+  window this is the design with the transcoder not ready in that cycle.
 * A write is visible to the read side at once. A longer synchronizer delay is,
   to the read side, the same as a later write. The lane sees the read pointer
   one core cycle after it is registered, after the macro read of the entry.
 
-The rule of the specification fails.
-
-4. **Insertion into a full window.** The transcoder stalls and the fill is below
-   the low mark while the stream carries idle blocks. The read side reads
-   whenever the window has room for the reads in flight. In the cycles in which
-   no read arrives the merge inserts idles every second cycle, and the room
-   test does not count them. An insertion completes the fourth entry in the
-   cycle in which the read side issues a read that the room test allowed.
-   That read and the next insertion complete a fifth entry, which overwrites
-   one. In the
-   testbench you get this at 128GFC with ``MARKS`` setting the low mark above
-   the mapper buffer size, idle gaps between frames and ``map_ready`` held low,
-   or with a shorter stall while the fill is below the low mark.
-
 The model passes when an insertion is made only while the window has room for
-it together with every read in flight, and a read in the same cycle counts the
-insertion. ``make -C model`` also builds the model with the rule as specified
-and expects the window entry to be overwritten.
+every read in flight and two entries more, and a read in the same cycle counts
+the insertion. This is the rule of the specification (Lane merge and reorder
+window). Two weaker rules fail.
+
+4. **Insertion into a full window.** Insertions have no room test. The
+   transcoder stalls and the fill is below the low mark while the stream
+   carries idle blocks. Every second cycle an insertion completes an entry,
+   and the fifth overwrites one. In the testbench you get this at 128GFC with
+   ``MARKS`` setting the low mark above the mapper buffer size, idle gaps
+   between frames and ``map_ready`` held low, or with a shorter stall while
+   the fill is below the low mark.
+5. **Insertions that shut out the reads.** An insertion may take the last
+   free entry. The fill stays below the low mark while the stream carries idle
+   blocks, and the window is one entry short of full with no read in flight.
+   An insertion takes the last free entry, so no read is issued. The
+   transcoder frees an entry in the next cycle, and the next insertion takes
+   it. No read is issued again and the lane buffers fill. Entries go on being
+   formed, so the first liveness property holds. In the design this rule lets
+   a lane buffer overflow at ``REORDER_DEPTH`` 4 with the mapper reading in
+   every cycle.
+
+``make -C model`` also builds the model with each of these rules and expects
+sequence 4 (the window entry overwritten) and sequence 5 (the second liveness
+property violated).
 
 With a marker limit too large to act, the model deadlocks, which confirms the
 marker limit of the specification. A lane that misses its first marker
@@ -292,7 +305,8 @@ Results
 -------
 
 The reference model's self-test takes about one second and reports 7 passed,
-0 failed. The Murphi runs below used two threads, the counterexample runs one.
+0 failed. The Murphi runs below used two threads, except the runs that end in
+an assertion, which used one.
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +319,7 @@ The reference model's self-test takes about one second and reports 7 passed,
    * - ``buffer_reset.m``
      - 780,429
      - 6,262,217
-     - 109 s
+     - 114 s
      - no error
    * - ``buffer_reset.m``, level acknowledge
      - 9,846
@@ -313,15 +327,20 @@ The reference model's self-test takes about one second and reports 7 passed,
      - under 1 s
      - sequence 1 found (19 steps)
    * - ``read_pipeline.m``
-     - 1,380,975
-     - 16,224,798
-     - 78 s
+     - 2,172,234
+     - 19,161,933
+     - 95 s
      - no error
    * - ``read_pipeline.m``, insertion without room
-     - 98,421
-     - 1,067,125
-     - 4 s
-     - sequence 4 found (33 steps)
+     - 10,029
+     - 53,210
+     - under 1 s
+     - sequence 4 found (17 steps)
+   * - ``read_pipeline.m``, insertion into the last free entry
+     - 2,255,214
+     - 19,813,551
+     - 94 s
+     - sequence 5 found (55 steps)
 
 Testbench cases
 ~~~~~~~~~~~~~~~
@@ -345,3 +364,7 @@ Testbench cases
    * - 4
      - insertion requested while the transcoder stalls and the window is full
      - no window entry lost, no output block repeated
+   * - 5
+     - insertion requested with idle gaps between frames, the mapper reading
+       in every cycle and ``REORDER_DEPTH`` 4
+     - reads go on, no lane buffer overflows

@@ -455,12 +455,13 @@ could then qualify and a fast client would overflow the buffers.
 
 When the mapper buffer is below the low mark, the last block passed on was an
 idle block, no read arrives in this cycle and the reorder window has room for
-it, the merge inserts idle blocks up to the next entry boundary. It completes
-the partial entry with one to three idle blocks, or adds four when no entry is
-partial. Insertions are at least two cycles apart. The entries therefore stay
-aligned with the four-lane reads, and an entry never waits for the next read
-after its last block has arrived (see Latency at 128GFC). A deletion moves the
-boundaries by one block, and the next insertion brings them back.
+an insertion (see Lane merge and reorder window), the merge inserts idle blocks
+up to the next entry boundary. It completes the partial entry with one to three
+idle blocks, or adds four when no entry is partial. Insertions are at least two
+cycles apart. The entries therefore stay aligned with the four-lane reads, and
+an entry never waits for the next read after its last block has arrived (see
+Latency at 128GFC). A deletion moves the boundaries by one block, and the next
+insertion brings them back.
 
 The stated adaptation covers ±100 ppm, that is at most 42,500 blocks per second
 of 425 million at 128GFC. Deletion can remove one block in every cycle with a
@@ -484,13 +485,14 @@ most four blocks to a partial entry of at most three. The room test counts the
 stored entries and one entry for every item that may still complete one. These
 are the item being packed, every read in the read side's pipeline and a read
 that the read side may issue in the current cycle. The read side issues a read
-only while the window has room for it. The merge inserts idle blocks only
-while the window has room for them counted like a read, with a read that may be
-issued in the same cycle counted as well, so an insertion and a read never
-share the last free entry. The test uses the registered count of stored
-entries, so an entry that the transcoder takes in the same cycle is not counted
-as free. No entry is ever lost, and the window never limits throughput because
-the transcoder takes one entry per cycle.
+only while the window has room for it, and the closing item needs room for one
+entry. An insertion needs room for two entries, so it never takes the last free
+entry. Otherwise, while the mapper buffer lets the transcoder take only one
+entry every second cycle, insertions alone can take every entry it frees, and
+no read is issued again. The test uses the registered count of stored entries,
+so an entry that the transcoder takes in the same cycle is not counted as free.
+No entry is ever lost, and the window never limits throughput because the
+transcoder takes one entry per cycle.
 
 Transcoder
 ----------

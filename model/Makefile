@@ -40,7 +40,9 @@ $(BUILD)/%.pass: $(MODEL_DIR)%.m FORCE
 	@touch $@
 
 # Each model without its fix must still give the counterexample that the fix removes
-counterexamples: $(BUILD)/buffer_reset_level_ack.pass $(BUILD)/read_pipeline_insert_without_room.pass
+VARIANTS := buffer_reset_level_ack read_pipeline_insert_without_room read_pipeline_insert_last_entry
+
+counterexamples: $(addprefix $(BUILD)/,$(addsuffix .pass,$(VARIANTS)))
 
 $(BUILD)/buffer_reset_level_ack.m: $(MODEL_DIR)buffer_reset.m
 	@mkdir -p $(BUILD)
@@ -50,17 +52,33 @@ $(BUILD)/read_pipeline_insert_without_room.m: $(MODEL_DIR)read_pipeline.m
 	@mkdir -p $(BUILD)
 	sed 's/^  INSERT_WITH_ROOM: true;/  INSERT_WITH_ROOM: false;/' $< > $@
 
+$(BUILD)/read_pipeline_insert_last_entry.m: $(MODEL_DIR)read_pipeline.m
+	@mkdir -p $(BUILD)
+	sed 's/^  INSERT_LEAVES_LAST_ENTRY: true;/  INSERT_LEAVES_LAST_ENTRY: false;/' $< > $@
+
+FAILURE = Assertion failed
+VARIANT_THREADS = 1
+
 $(BUILD)/buffer_reset_level_ack.pass: EXPECTED = entry overwritten before it was read
 $(BUILD)/read_pipeline_insert_without_room.pass: EXPECTED = window entry overwritten
 
-$(BUILD)/buffer_reset_level_ack.pass $(BUILD)/read_pipeline_insert_without_room.pass: $(BUILD)/%.pass: $(BUILD)/%.m FORCE
+# A liveness failure shows only once the whole state space is explored, so this variant runs on THREADS
+$(BUILD)/read_pipeline_insert_last_entry.pass: FAILURE = liveness property
+$(BUILD)/read_pipeline_insert_last_entry.pass: EXPECTED = reads go on while insertion is held
+$(BUILD)/read_pipeline_insert_last_entry.pass: VARIANT_THREADS = $(THREADS)
+
+$(addprefix $(BUILD)/,$(addsuffix .pass,$(VARIANTS))): $(BUILD)/%.pass: $(BUILD)/%.m FORCE
 	@command -v $(RUMUR) >/dev/null || { echo "rumur not found: apt-get install rumur"; exit 1; }
-	$(RUMUR) --threads 1 --output $(BUILD)/$*.c $<
+	$(RUMUR) --threads $(VARIANT_THREADS) --output $(BUILD)/$*.c $<
 	$(CC) -O2 -mcx16 -o $(BUILD)/$* $(BUILD)/$*.c -lpthread
 	@echo "checking $* for its counterexample"
 	@rm -f $@
-	@timeout $(TIME_LIMIT) $(BUILD)/$* > $(BUILD)/$*.log; \
-	if grep -q "Assertion failed.*$(EXPECTED)" $(BUILD)/$*.log; then \
+	@start=$$(date +%s); \
+	timeout $(TIME_LIMIT) $(BUILD)/$* > $(BUILD)/$*.log; \
+	end=$$(date +%s); \
+	grep -A2 "^State Space Explored" $(BUILD)/$*.log | tail -1; \
+	echo "$* took $$((end - start)) s"; \
+	if grep -q "$(FAILURE).*$(EXPECTED)" $(BUILD)/$*.log; then \
 	  echo "$* gives the expected counterexample: $(EXPECTED)"; \
 	else \
 	  echo "$* FAILED: the counterexample '$(EXPECTED)' was not found, see $(BUILD)/$*.log"; exit 1; fi

@@ -16,6 +16,9 @@ const
   -- Insert only while the window has room, counting the insertion like a read
   INSERT_WITH_ROOM: true;
 
+  -- Keep the last free entry for a read
+  INSERT_LEAVES_LAST_ENTRY: true;
+
 type
   lane_t: 0..LANES-1;
   pointer_t: 0..POINTERS-1;
@@ -76,6 +79,9 @@ var
   partial_count: 0..ENTRY_BLOCKS-1;
   window_count: 0..WINDOW;
   just_formed: boolean;
+
+  -- Fill held below the low mark from here on
+  insertion_held: boolean;
 
 function distance(later: pointer_t; earlier: pointer_t): pointer_t;
 begin
@@ -178,6 +184,7 @@ begin
   partial_count := 0;
   window_count := 0;
   just_formed := false;
+  insertion_held := false;
 end;
 end;
 
@@ -206,14 +213,26 @@ ruleset lose_marker: boolean do
   end;
 end;
 
+-- Hold the fill below the low mark for good
+-- From then on the fill asks for insertion in every cycle. Without this, a
+-- cycle that asks for nothing would always let a read through.
+rule "fill held below the low mark"
+  !insertion_held
+==>
+begin
+  insertion_held := true;
+end;
+
 -- Core clock edge
 ruleset ready: boolean; adapt: adapt_t; first_kind: kind_t; second_kind: kind_t do
 rule "core clock"
-  group.valid | (first_kind = IDLE & second_kind = IDLE)
+  (group.valid | (first_kind = IDLE & second_kind = IDLE))
+  & (!insertion_held | adapt = INSERT)
 ==>
 var
   in_flight: 0..4;
   room: boolean;
+  insert_room: boolean;
   arrives: boolean;
   marker_count: 0..LANES;
   kind: kind_t;
@@ -242,6 +261,11 @@ begin
     in_flight := in_flight + 1;
   end;
   room := WINDOW - window_count > in_flight;
+  if INSERT_LEAVES_LAST_ENTRY then
+    insert_room := WINDOW - window_count > in_flight + 1;
+  else
+    insert_room := room;
+  end;
 
   -- Publish the read pointer of the last cycle
   for lane: lane_t do
@@ -294,7 +318,7 @@ begin
 
   -- Insert idles up to the next entry boundary when no read arrives
   if adapt = INSERT & !arrives & last_idle & !inserted_last_cycle
-     & (room | !INSERT_WITH_ROOM) then
+     & (insert_room | !INSERT_WITH_ROOM) then
     while !formed do
       append(formed);
     end;
@@ -380,3 +404,4 @@ end;
 
 -- Progress
 liveness "entries keep being formed" just_formed;
+liveness "reads go on while insertion is held" !insertion_held | address_stage.valid;
