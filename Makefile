@@ -17,6 +17,60 @@ model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
+# Testbench at the ends of the accepted REORDER_DEPTH range
+# The signoff bench may not override a parameter, so each depth is built here
+# from a copy of the top whose REORDER_DEPTH default is changed.
+BENCH_DEPTHS = 4 10
+BENCH_DEPTH_SEEDS = 1 2 3
+BENCH_DEPTH_OUT = build/bench-depth
+BENCH_DEPTH_JOBS = 3
+design_files = $(shell python3 -c 'import json; design = json.load(open("design.json")); print(" ".join(design$(1)))')
+BENCH_DEPTH_RTL := $(call design_files,["files"])
+BENCH_DEPTH_TB := $(call design_files,["bench"]["files"])
+MACRO_MODELS = macros/fakeregfile_128x64.v macros/fakeram_256x128.v
+
+# Compile the insertion test alone. The full bench's test sequence is one
+# coroutine that takes gcc over three minutes, the insertion test a few seconds.
+VERILATOR_BENCH = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	--x-initial unique --x-assign unique --output-split-cfuncs 1000 --build-jobs $(BENCH_DEPTH_JOBS) \
+	-MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -DXCDR_TB_INSERTION_ONLY --top-module xcdr_tb -o bench
+
+.PHONY: bench-depth $(BENCH_DEPTHS:%=bench-depth-%)
+
+bench-depth: $(BENCH_DEPTHS:%=bench-depth-%)
+
+$(BENCH_DEPTHS:%=bench-depth-%): bench-depth-%:
+	@echo "Bench at REORDER_DEPTH $*: build"
+	@rm -rf $(BENCH_DEPTH_OUT)/$* && mkdir -p $(BENCH_DEPTH_OUT)/$*
+
+# Change the default of the top's copy, and stop if the parameter line has moved
+	sed 's/^\(  parameter int REORDER_DEPTH = \)[0-9]*$$/\1$*/' rtl/xcdr.sv > $(BENCH_DEPTH_OUT)/$*/xcdr.sv
+	grep -q '^  parameter int REORDER_DEPTH = $*$$' $(BENCH_DEPTH_OUT)/$*/xcdr.sv
+
+# Build with the kit's clock gate model
+	python3 -c 'import sys; sys.path.insert(0, "scripts"); import asap7_cells; asap7_cells.write_library({"ICGx1_ASAP7_75t_R"}, "$(BENCH_DEPTH_OUT)/$*/cells.v")'
+	$(VERILATOR_BENCH) --Mdir $(BENCH_DEPTH_OUT)/$*/obj $(BENCH_DEPTH_OUT)/$*/cells.v $(MACRO_MODELS) \
+	  $(patsubst rtl/xcdr.sv,$(BENCH_DEPTH_OUT)/$*/xcdr.sv,$(BENCH_DEPTH_RTL)) $(BENCH_DEPTH_TB) \
+	  > $(BENCH_DEPTH_OUT)/$*/build.log 2>&1 || { tail -n 20 $(BENCH_DEPTH_OUT)/$*/build.log; exit 1; }
+
+# Pass only a run whose last own line is BENCH PASS
+	@status=0; \
+	for seed in $(BENCH_DEPTH_SEEDS); do \
+	  log=$(BENCH_DEPTH_OUT)/$*/insertion_stalls.seed$$seed.log; \
+	  start=$$(date +%s); \
+	  timeout 300 $(BENCH_DEPTH_OUT)/$*/obj/bench +verilator+seed+$$seed +test=insertion_stalls > $$log 2>&1; \
+	  code=$$?; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
+	    echo "PASS REORDER_DEPTH $* test=insertion_stalls seed $$seed ($$(( $$(date +%s) - start )) s)"; \
+	  else \
+	    grep 'ERROR\|BENCH FAIL\|%Error' $$log | head -n 5; \
+	    echo "FAIL REORDER_DEPTH $* test=insertion_stalls seed $$seed (exit $$code, see $$log)"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 # Full sign-off from the routed, streamed layout, with the project's own
 # measurements on the final netlist and extracted parasitics. Both always run.
 signoff: final
@@ -26,7 +80,7 @@ signoff: final
 	exit $$status
 
 # Continuous integration
-ci: eco-resume-test ci-function ci-flow
+ci: eco-resume-test bench-depth ci-function ci-flow
 
 # The ECO stage's make logic, with a stub in place of the flow
 eco-resume-test:

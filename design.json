@@ -99,7 +99,8 @@
       "+test=management",
       "+test=rate_adapt",
       "+test=mapper_pause",
-      "+test=lane_overflow"
+      "+test=lane_overflow",
+      "+test=insertion_stalls"
     ]
   },
   "spec": "doc/specification.rst",

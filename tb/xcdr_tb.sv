@@ -1584,6 +1584,127 @@ module xcdr_tb;
     summary("mapper patterns");
   endtask
 
+  // Insertion test sizes, with the backlog counted in client positions
+  localparam int INSERTION_STALLS = 40;
+  localparam int DRAINED_LAG = 100;
+
+  // Client positions that every lane has sent but the output has not yet passed on
+  // A lane shows no position while it sends a marker, so the count waits for the next lane cycle.
+  task automatic output_lag(output int lag);
+    int sent;
+    forever begin
+      sent = lane_last_position[0];
+      for (int lane = 1; lane < 4; lane++) begin
+        if (lane_last_position[lane] < sent) begin
+          sent = lane_last_position[lane];
+        end
+      end
+      if (sent >= 0) begin
+        lag = sent + 1 - board.position;
+        return;
+      end
+      cycles(1);
+    end
+  endtask
+
+  // Stop the mapper for a random time, then let it take a block in every cycle
+  // The backlog of the stop keeps the reads waiting for window room, while the
+  // fill stays below the low mark and the merge inserts idle blocks. Client
+  // blocks must reach the output in every 90 cycles, well before a read side
+  // that stays shut would fill the lane buffers.
+  task automatic stall_and_watch(input int stall, input string what);
+    longint cuts;
+    longint lost;
+    longint matched;
+    int stall_cycles;
+    int lag;
+    cuts = board.cuts;
+    lost = board.lost;
+    stall_cycles = random_range(20, 200);
+    ready_pattern = READY_NEVER;
+    cycles(stall_cycles);
+    ready_pattern = READY_ALWAYS;
+    for (int step = 1; step <= 12 && error_count == 0; step++) begin
+      matched = board.matched;
+      cycles(90);
+      if (board.cuts != cuts || board.lost != lost) begin
+        fail($sformatf("%s stall %0d: the stream was cut with %0d client blocks lost", what, stall, board.lost - lost));
+      end else if (board.matched == matched) begin
+        fail($sformatf("%s stall %0d: no client block passed on from %0d to %0d cycles after the stall", what, stall,
+                       90 * step - 90, 90 * step));
+      end
+    end
+    output_lag(lag);
+    note($sformatf("%s stall %0d: %0d cycles stopped, %0d positions behind the lanes 1080 cycles later",
+                   what, stall, stall_cycles, lag));
+  endtask
+
+  // Drain the backlog with idle insertion and deletion off
+  task automatic drain_backlog(input string what);
+    int lag;
+    int waited;
+    management.write(REG_MARKS, {7'd0, 9'd511, 7'd0, 9'd0});
+    waited = 0;
+    output_lag(lag);
+    while (lag > DRAINED_LAG && waited < 4000) begin
+      cycles(90);
+      waited += 90;
+      output_lag(lag);
+    end
+    if (lag > DRAINED_LAG) begin
+      fail($sformatf("%s: still %0d positions behind the lanes after %0d cycles with adaptation off", what, lag, waited));
+    end
+  endtask
+
+  // Idle insertion against the reads that drain a backlog, at 128GFC
+  task automatic test_insertion_stalls();
+    logic [31:0] value;
+    longint inserted;
+    client_blocks.minimum_gap = 3;
+    client_blocks.maximum_gap = 12;
+    client_blocks.minimum_data = 2;
+    client_blocks.maximum_data = 20;
+    setup_quad('{1, 0, 3, 2}, '{0.0, 118.0, 42.0, 150.0}, 256);
+    ready_pattern = READY_TWO_OF_FIVE;
+    bring_up(SPEED_128G, "128GFC bring-up");
+    inserted = board.inserted;
+
+    // Stalls with the low mark above every fill, so that insertion never stops
+    for (int stall = 0; stall < INSERTION_STALLS && error_count == 0; stall++) begin
+      drain_backlog("low mark 496");
+      management.write(REG_MARKS, {7'd0, 9'd511, 7'd0, 9'd496});
+      stall_and_watch(stall, "low mark 496");
+    end
+    expect_events(3'b000, "low mark 496", 3'b111);
+
+    // Restart the path with the default marks while the mapper is stopped
+    // The mapper buffer then holds a few blocks when the stream resumes.
+    for (int restart = 0; restart < 3 && error_count == 0; restart++) begin
+      drain_backlog("default marks");
+      management.write(REG_MARKS, 32'h00C8_0008);
+      wait_marker_passed();
+      open_window("SPEED rewritten with the mapper stopped");
+      ready_pattern = READY_NEVER;
+      management.write(REG_SPEED, SPEED_128G);
+      wait_state(3, SPEED_128G, 8000.0, "SPEED rewritten");
+      cycles(random_range(20, 200));
+      ready_pattern = READY_ALWAYS;
+      wait_synced(4000.0, "SPEED rewritten");
+      close_window("SPEED rewritten");
+      expect_events(3'b000, "SPEED rewritten", 3'b011);
+      stall_and_watch(restart, "default marks after a restart");
+    end
+
+    // No lane lost and insertion took place
+    expect_events(3'b000, "default marks", 3'b011);
+    management.read_expect(REG_RATE_STATUS, 32'h0000_0134, 32'hFFFF_FFFF);
+    management.read(REG_IDLE_INSERTED, value);
+    if (board.inserted == inserted || value == 0) begin
+      fail($sformatf("no idle inserted with the fill below the low mark (IDLE_INSERTED %0d)", value));
+    end
+    summary("idle insertion against the reads");
+  endtask
+
   // Lane buffers that overflow while the mapper stands still at 128GFC
   task automatic test_lane_overflow();
     logic [31:0] value;
@@ -2107,6 +2228,14 @@ module xcdr_tb;
       join_none
     end
 
+`ifdef XCDR_TB_INSERTION_ONLY
+    // Compile only the insertion test, which builds in a fraction of the full bench's time
+    if (test_name == "insertion_stalls") begin
+      test_insertion_stalls();
+    end else begin
+      fail($sformatf("test %s is not in this build", test_name));
+    end
+`else
     case (test_name)
       // The bench list runs the short-gap and lane-move tests with the lane faults, and the latency settings after the workload
       "fc128_workload": begin
@@ -2127,11 +2256,13 @@ module xcdr_tb;
       "rate_adapt": test_rate_adapt();
       "mapper_pause": test_mapper_pause();
       "lane_overflow": test_lane_overflow();
+      "insertion_stalls": test_insertion_stalls();
       "lane_gap": test_lane_gap();
       "lane_move": test_lane_move();
       "latency": test_latency();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+`endif
     finish_run();
   end
 
