@@ -267,4 +267,5 @@ Found during implementation
      - high
      - An insertion needs room for two entries, so it never takes the last
        free entry. The closing item of a stream close needs room for one.
-     - Murphi read-side model
+     - Murphi read-side model, ``insertion_stalls`` at ``REORDER_DEPTH`` 4
+       and 10 (``make bench-depth``)
