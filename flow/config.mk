@@ -78,6 +78,8 @@ endif
 export HOLD_SLACK_MARGIN = 10
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(XCDR_FLOW)/global_route_pre.tcl
+
 # In run 9 one M2 short between two nets of a write side stayed from the 22nd
 # pass to past the 42nd, and the router runs to its 64th pass while any
 # violation is left (passes of 1 to 15 minutes there). Stop at the 30th; the
