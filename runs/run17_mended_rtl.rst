@@ -120,10 +120,11 @@ spacing, 71 metal spacing, 49 cut spacing and 7 others, 681 in all, after
 pass 10. A pass now takes
 about ten minutes, and the router stops at its 30th pass.
 
-Not yet run
------------
+End of the run
+--------------
 
-When this record was written the router was at its 18th pass. The ECO
-stage, fill, GDS, extraction, the whole sign-off run in both modes, the
-project's measurements (``make measure``) and ``make handoff`` on the
-finished layout have not run. The run goes on from the saved stages.
+The run ended with its session, with the router in its 18th pass. Its work
+folder did not survive the change of machine, so its detailed routing was
+lost, and the ECO stage, fill, GDS, extraction, the sign-off run, the
+project's measurements and ``make handoff`` never ran on it. Run 18 lays
+out the next RTL from the start.

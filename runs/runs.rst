@@ -257,9 +257,43 @@ standard cells and taps, without the 3,933 um2 of macros.
      - +9.70 at global routing, fast corner (3,431 hold buffers at the tree
        stage, 1,022 at global routing)
      - none (27.55% of resources)
-     - not yet routed
+     - 211 after the 17th of 30 passes, when the session ended; the work
+       folder was lost with the machine
      - 54,947 standard cells at global routing
      - 7,751 with taps at global routing
+   * - 18
+     - ``5e58958`` from a clean clone, ``make route NUM_CORES=12``
+     - insertion room mend; global routing; detailed routing stopped in its 18th pass, not converging
+     - -2.86 at global routing
+     - -0.004
+     - +10.0 at global routing, fast corner (3,009 hold buffers at the tree
+       stage, 1,249 at global routing)
+     - none (27.88% of resources)
+     - 2,155 after the 17th pass (407 after the 16th)
+     - 54,987 standard cells at global routing
+     - 7,750 with taps at global routing
+   * - 19
+     - ``4e9d8f2``, run 18's database from the tree stage on
+     - trial: global routing with M2 and M3 capacities of 0.55 and 0.45;
+       detailed routing under way (66 violations after the 10th pass)
+     - -21.5 at global routing (one clock gate enable)
+     - not read
+     - +10.0 at global routing, fast corner (567 hold buffers at global
+       routing)
+     - none (34.0% of the reduced resources)
+     - 66 after the 10th pass, still routing
+     - not read
+     - not read
+   * - 20
+     - ``6635d5b`` from a clean clone, to global routing
+     - trial: register file channel 24 um, corridor 21 um, L of 21,287 um2
+     - +0.87 at global routing before hold repair (-8.56 placed)
+     - not read
+     - +8.95 after the tree stage (3,981 hold buffers); stopped in hold repair at global routing
+     - none (33.2% of resources)
+     - not routed
+     - not read
+     - 7,150 with taps placed (52.1% of the L)
 
 How the runs went
 -----------------
@@ -402,3 +436,7 @@ Records
 * ``run17_mended_rtl.rst``: the mended RTL on the L-shaped die, the
   outline sized again after its first try, and ``make signoff`` from a
   clean clone
+* ``run18_insertion_room.rst``: the insertion room mend from a clean clone,
+  to detailed routing, and where its violations lie
+* ``run19_channel_trials.rst``: global routing with less of M2 and M3, and
+  a wider register file channel
