@@ -77,6 +77,9 @@ meet. Detailed routing, against run 18's:
    * - 10
      - 950 (21 min)
      - 66 (6.3 min)
+   * - 12
+     - 676 (19 min)
+     - 60 (4.2 min)
 
 From the fourth pass on, run 19's passes took a third of run 18's time or
 less, with a tenth of its violations. Run 18 was stopped in its 18th pass
