@@ -274,7 +274,13 @@ if {$slew_violations} {
 # wires for the router to place in a routed layout: keep 2 ps here
 set ::env(HOLD_SLACK_MARGIN) 2
 repair_timing_helper -hold
-repair_timing_helper -setup
+# Setup repair on the routed layout sizes cells, swaps their threshold
+# voltage and swaps pins, and changes no net's topology. When it tries a
+# buffer and takes it back, the global router merges the two nets' routes
+# again and needs a segment that ends at the buffer's pin, which the routes
+# of a routed database need not have: run 21's first pass stopped so
+# (GRT-0703) after ten iterations at -0.4 ps.
+repair_timing_helper -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal
 source [file join $::env(XCDR_FLOW) slvt_cap.tcl]
 set changed_insts {}
 foreach inst [$block getInsts] {
