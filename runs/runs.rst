@@ -281,7 +281,7 @@ standard cells and taps, without the 3,933 um2 of macros.
      - +10.0 at global routing, fast corner (567 hold buffers at global
        routing)
      - none (34.0% of the reduced resources)
-     - 66 after the 10th pass, still routing
+     - 60 after the 12th pass; stopped in the 13th when the session ended
      - not read
      - not read
    * - 20
@@ -294,6 +294,18 @@ standard cells and taps, without the 3,933 um2 of macros.
      - not routed
      - not read
      - 7,150 with taps placed (52.1% of the L)
+   * - 21
+     - ``b694987`` from a clean clone, ``make signoff NUM_CORES=12``; ``500a4e5`` from the ECO stage on
+     - detailed routing; ECO stage under way
+     - -21.7 at global routing (one clock gate enable); -10.0 routed,
+       extracted, clock tree cells at SLVT
+     - not read
+     - +10.0 at global routing, fast corner (567 hold buffers at global
+       routing); -2.0 routed, extracted
+     - none (34.0% of the reduced resources)
+     - none after the 21st pass
+     - not read
+     - 7,812 with taps routed (55.9% of the L)
 
 How the runs went
 -----------------
@@ -394,6 +406,18 @@ register a clock, and the die as the L itself. Its first try, on the
 earlier L, read 56.2% of the L at global routing, so the L was sized again
 from the cell area midway between placement and global routing.
 
+Run 18 (``run18_insertion_room.rst``) added the lane merge's insertion
+room mend; its detailed routing did not converge in the channel between
+the register file columns. Runs 19 and 20 (``run19_channel_trials.rst``)
+tried less of M2 and M3 for global routing, which the flow took, and a
+wider channel, which it did not.
+
+Run 21 (``run21_clean_route.rst``) is ``make signoff`` from a clean clone
+with run 19's figures. Its placement and trees are byte for byte run 18's,
+and detailed routing ended with no violation in 2 h 23 min. Its ECO stage
+first stopped in setup repair on a global router error, which commit
+``500a4e5`` mends.
+
 Records
 -------
 
@@ -440,3 +464,5 @@ Records
   to detailed routing, and where its violations lie
 * ``run19_channel_trials.rst``: global routing with less of M2 and M3, and
   a wider register file channel
+* ``run21_clean_route.rst``: the present design from a clean clone to
+  detailed routing and the ECO stage
