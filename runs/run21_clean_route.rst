@@ -110,3 +110,41 @@ cells to a faster threshold voltage, which met setup on estimated wires.
 76 cells were added or resized, 52,055 held in place during legalization,
 and 150 nets routed again. The router read 2,839 violations after its
 first pass and 588 after its second.
+
+After its router's 21st pass the first pass read no violation. Its result,
+extracted, read setup +1.8 ps and hold -30.1 ps (44 endpoints), 8 clock
+pins over 60 ps and 25 pins over their maximum transition, and the
+second pass added 3 clock buffers and 59 hold buffers and routed 120 nets
+again (no violation after its router's fourth pass). The third pass was
+routing when this record was written.
+
+Sign-off on the first pass's result
+-----------------------------------
+
+A copy of the work folder after the first pass was finished without the
+later passes or the threshold swaps (the flow's fill, report and GDS
+steps), and ``signoff`` ran on it with ``--only logic,layout,decks,timing``
+(4 threads, 41 minutes). It ended in SIGNOFF FAIL: 17 checks passed
+(placement, size, structure, grid, equiv, lvs, power, routing, macros,
+parasitics, corners, ir, constrained, exceptions, sdc, drc, rtl), and
+four failed:
+
+* ``crossings``, ``unlisted/shift``: 89 crossings in shift mode with no
+  entry, from the asynchronous resets to registers and clock gate enables
+  (``core_rst_n`` to ``u_mgmt.u_config_gate.u_icg.ENA``, ``rx_rst_n0`` to
+  ``u_fc8_decode.u_pair_gate.u_icg.ENA``, ``rx_rst_n1`` to
+  ``g_lane[1].u_lane_rx.write_payload[37]`` and more). Shift mode now
+  clocks the gated registers, and these crossings had not been seen
+  before. Neither the design nor the crossing list has been changed for
+  them yet.
+* ``slack``: hold -1.2 ps at the slow corner and -30.1 ps at the fast one
+  (78 endpoints at the fast corner, the worst in lane 3's write pointer
+  synchronizer), in both modes; setup +1.8 ps.
+* ``electrical``: 3 or 4 pins over the 320 ps data slew limit at each
+  corner, the worst ``g_lane[0]`` and ``g_lane[1].u_lane_reset/_10_/A``
+  at 411.7 ps (slow corner).
+* ``clocks``: 3 clock pins over 60 ps at the typical corner, the worst
+  ``u_map_buffer/g_fifo_entry[1].stored_block[254]`` at 94.3 ps.
+
+The ECO stage's second and third passes are meant for the last three;
+the crossings need a mend of their own.
