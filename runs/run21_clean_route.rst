@@ -148,3 +148,9 @@ four failed:
 
 The ECO stage's second and third passes are meant for the last three;
 the crossings need a mend of their own.
+
+With a crossing entry for shift mode (``signoff/xcdr.toml``: scheme
+``other`` for the reset pins, which ``test_mode`` passes straight through
+their synchronizers), ``signoff --only crossings`` on the same copy
+passed; signoff prints that entry as taken on its reason and not
+verified.

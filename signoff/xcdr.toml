@@ -44,6 +44,12 @@ modes = ["func"]
 reason = "reset pins, asserted asynchronously into each domain's reset synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n*"]
+modes = ["shift"]
+reason = "reset pins in shift mode: test_mode at 1 passes each pin straight through its reset synchronizer to the domain's registers and clock gate enables (specification, Clocks, modes and resets), and the tester holds the pins inactive while the chains shift"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["g_lane[*].u_ebuf_write.write_gray", "u_ebuf_read.read_gray"]
 reason = "Gray buffer pointers, one bit changes per step"
