@@ -239,6 +239,26 @@ proc buffer_slow_input_ports {block limit_ps} {
 set port_buffers [buffer_slow_input_ports $block 280.0]
 puts "ECO: [llength $port_buffers] input ports buffered"
 
+# Slew repair below judges a net by its placement estimate. On run 21 it
+# left the test_mode buffer's net, whose routed wire runs up to 160 um to
+# five reset synchronizer inverters, at 411.7 ps at the slow corner after
+# three passes. From the second pass on, when the first pass's slew repair
+# has run and its nets are routed and extracted, a net of at most 16 loads
+# spread over more than 80 um whose extracted wire breaks the constraints'
+# 280 ps gets repeaters 45 um apart (long_net_repeaters.tcl).
+source [file join $::env(XCDR_FLOW) long_net_repeaters.tcl]
+set repeaters {}
+if {$pass >= 2} {
+  foreach item [long_slow_nets $block 280.0 80.0 16] {
+    lassign $item net worst span
+    set name [$net getName]
+    set added [add_long_net_repeaters $block $net BUFx4_ASAP7_75t_R 45 25]
+    puts [format "ECO: net %s reached %.1f ps over %.1f um; %d repeaters" $name $worst $span [llength $added]]
+    set repeaters [concat $repeaters $added]
+  }
+}
+puts "ECO: [llength $repeaters] repeaters added on long nets"
+
 # A net whose pins changed loses its extracted values, and repair then reads
 # it by the wire-load model, in effect without wire (warning EST-0027 on run
 # 11's fourth attempt, where the parent nets of the split leaves gained a
@@ -256,7 +276,7 @@ dict for {name places} [net_pins $block] {
 }
 set kept_spef $::env(RESULTS_DIR)/5_4_eco_kept.spef
 set left_out [write_spef_without $spef $kept_spef $changed_nets]
-puts "ECO: [llength $changed_nets] routed nets changed by the clock and port repair, $left_out of them left out of the extracted values"
+puts "ECO: [llength $changed_nets] routed nets changed by the clock, port and long-net repair, $left_out of them left out of the extracted values"
 if {$left_out > [llength $changed_nets] || ([llength $changed_nets] && !$left_out)} {
   error "ECO: the extracted values of the changed nets were not found ($left_out of [llength $changed_nets])"
 }
@@ -264,7 +284,7 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $kept_spef
 }
-puts [format "ECO: after the clock and port repair, setup slack %.1f ps, hold slack %.1f ps" \
+puts [format "ECO: after the clock, port and long-net repair, setup slack %.1f ps, hold slack %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 if {$slew_violations} {
   repair_design_helper

@@ -10,7 +10,7 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/xcdr/base
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route eco final handoff handoff-constraints handoff-placed check-floorplan clean-flow
+.PHONY: synth floorplan place cts route eco final handoff handoff-constraints handoff-placed check-floorplan long-net-repeaters-test clean-flow
 
 synth:
 	$(FLOW_MAKE) synth
@@ -155,6 +155,14 @@ handoff-placed:
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/placed_parasitics.tcl
 	$(MAKE) handoff-constraints HANDOFF=$(HANDOFF_PLACED) HANDOFF_ODB=$(FLOW_RESULTS)/3_place.odb \
 	  HANDOFF_NETLIST=$(HANDOFF_PLACED)/3_place.v HANDOFF_SPEF=$(HANDOFF_PLACED)/3_place.spef
+
+# Test of the ECO stage's long-net repeaters on a copy of the placed
+# database's netlist in memory (nothing is written): nets over 150 ps
+# and 80 um, and one output port's net
+long-net-repeaters-test:
+	$(FLOW_MAKE) XCDR_TEST_ODB=$(FLOW_RESULTS)/3_place.odb XCDR_TEST_SDC=$(FLOW_RESULTS)/3_place.sdc \
+	  XCDR_TEST_LIMIT=150 RUN_SCRIPT=$(CURDIR)/scripts/long_net_repeaters_test.tcl \
+	  RUN_LOG_NAME_STEM=long_net_repeaters_test run
 
 check-floorplan:
 	openroad -no_init -no_splash -threads $(NUM_CORES) -db $(FLOW_RESULTS)/3_place.odb -exit scripts/check_floorplan.tcl
