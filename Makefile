@@ -93,6 +93,7 @@ ci-flow: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 	$(MAKE) check-floorplan
 	$(MAKE) register-clocks MEASURE_ODB=$(FLOW_RESULTS)/3_place.odb
+	$(MAKE) long-net-repeaters-test
 
 # Project measurements
 # Targets of the specification that signoff does not measure. Give the
