@@ -306,6 +306,17 @@ standard cells and taps, without the 3,933 um2 of macros.
      - none after the 21st pass
      - not read
      - 7,812 with taps routed (55.9% of the L)
+   * - 22
+     - ``47961ad`` from a clean clone, ``make signoff NUM_CORES=12``; ``9c41d8c`` from the ECO stage on
+     - ECO stage under way
+     - -21.7 at global routing; -10.0 routed, extracted, clock tree cells
+       at SLVT; +1.8 after the first ECO pass, extracted
+     - not read
+     - -2.0 routed, extracted; -30.1 after the first ECO pass, extracted
+     - none (as run 21)
+     - none after the 21st pass; none after the first ECO pass's router
+     - not read
+     - not measured
 
 How the runs went
 -----------------
@@ -418,6 +429,11 @@ and detailed routing ended with no violation in 2 h 23 min. Its ECO stage
 first stopped in setup repair on a global router error, which commit
 ``500a4e5`` mends.
 
+Run 22 (``run22_finished_layout.rst``) is ``make signoff`` from a clean
+clone of the present RTL, with the ECO stage's long-net repeaters. It
+repeated run 21 through detailed routing count for count, and its ECO
+stage went on from there.
+
 Records
 -------
 
@@ -466,3 +482,5 @@ Records
   a wider register file channel
 * ``run21_clean_route.rst``: the present design from a clean clone to
   detailed routing and the ECO stage
+* ``run22_finished_layout.rst``: the present design from a clean clone
+  through the ECO stage, with repeaters on long nets
