@@ -75,6 +75,18 @@ clock pins over 60 ps and 25 pins over their maximum transition (the
 constraints' 280 ps) at the slow corner, run 21's figures after its first
 pass.
 
+The first pass's worst hold miss is clock skew that the pass itself
+made. On its extracted result at the fast corner (a session with both
+corners loaded, on a copy), lane 3's write pointer synchronizer reads
+-30.1 ps from ``first_stage[6]`` to ``q[5]`` (scan input) and -19.3 ps to
+the same register's data input: the launching register hangs on
+``clkbuf_leaf_52`` (clock at 173.4 ps), the capturing one on
+``clock_leaf_split_19``, a leaf buffer that the pass added, whose input
+wire and cell take 66.9 ps (clock at 243.0 ps). The other 76 endpoints
+under zero are the mapper buffer memories' write data inputs (up to
+-8.3 ps) and a few scan inputs in the mapper buffer and the lane buffers'
+read side.
+
 ECO stage, pass 2
 -----------------
 
@@ -86,4 +98,73 @@ extracted wire broke 280 ps: ``map_blk[217]``, an output port's net
 162.8 um, 5 repeaters). Repair then gave 69 cells added or resized, and
 129 nets went to the router at 20:24.
 
-The second pass was routing when this record was written.
+The router read 640 violations after its first pass, then 216, 212, 1
+and none after its fifth (47 min in the router, 25.0 GB peak). The pass
+ended at 21:08, an hour after the first. Extracted, its result read setup
++1.7 ps, hold -9.5 ps, no clock pin over 60 ps and 19 pins over 280 ps at
+the slow corner; no net was left for the repeaters.
+
+The third pass
+--------------
+
+Make went on into the third pass, which on the second pass's result found
+nothing to mend but hold (no clock pin, lane, port or long net; repair
+estimated setup +1.7 ps and hold -9.5 ps). With a third pass, the swaps,
+the final steps and the sign-off run would not have ended within the
+session, so make was stopped at 21:12, before the pass changed the
+database (``5_route.odb`` was still the second pass's, byte for byte its
+copy ``5_route_before_eco_pass3.odb``), and started again as ``make
+signoff NUM_CORES=12 ECO_PASSES="1 2"``, which goes on to the threshold
+swaps on the second pass's result.
+
+Threshold swaps and the final steps
+-----------------------------------
+
+The swaps read setup +1.68 ps and hold -9.51 ps (both corners in one
+session). They swapped 106 cells, among them the mapper buffer's
+``g_write_entry[0].held_block`` registers from LVT to RVT, which raised
+the memory write data inputs' hold from -9.5 to about -1.4 ps, and ended
+at setup +13.77 ps and hold -1.58 ps; no swap mended
+``u_map_buffer/u_ram_low`` ``wd_in[67]``, ``[72]``, ``[62]``, ``[25]`` and
+``[19]`` (those registers already had the slowest of the three threshold
+variants, RVT). Fill, the final report (static IR drop 1.25%
+in the flow's own analysis), the GDS and the extraction followed;
+``6_final.odb`` was written at 21:16, 6 h after the run started.
+
+Sign-off
+--------
+
+``signoff run`` (12 threads, from 21:22) ended in SIGNOFF FAIL; the
+groups' lines are in ``signoff_run22.txt``. 24 groups passed, DRC, LVS,
+equivalence, routing, IR, power, crossings and clocks among them; lock,
+frozen, antenna, rebuilt, levels and faults did not apply. Four failed:
+
+* ``slack``: hold -1.6 ps at the fast corner in both modes, at five write
+  data inputs of the mapper buffer's low memory (``wd_in[67]``, ``[72]``,
+  ``[62]``, ``[25]``, ``[19]``), launched by
+  ``u_map_buffer/g_write_entry[0].held_block`` registers; the next
+  endpoint, lane 0's register file, meets hold by 2.2 ps. Setup +27.8 ps
+  (func) and +4.7 ps (shift) at the slow corner; hold at the slow and
+  typical corners met (+17.0 ps and +14.9 ps at the least).
+* ``electrical``: the input of ``clock_leaf_split_1``, a clock leaf buffer
+  that the ECO stage's first pass added, reaches 330.7 ps (slow), 334.4 ps
+  (typical) and 344.0 ps (fast), and ``clock_leaf_split_0``'s 325.3 ps at
+  the fast corner, against the 320 ps limit. The split buffer sits by its
+  sinks and takes its input from the parent leaf's net, so that net gains
+  a long branch. The clock pins themselves are within 60 ps (``clocks``
+  passed).
+* ``gatesim``: test ``fc8`` with seed 2 fails on both netlists (synthesis
+  and final), 22 of 24 items passing. The same test with seed 2 fails on
+  the RTL in the testbench binary that ``signoff`` built (``+test=fc8
+  +verilator+seed+2``, with or without random register start values): an
+  error block at 8GFC where words 1097 and 1098 carry no injected error,
+  and lane 0's counters read 17 header errors where the test expects 18.
+  Seeds 1 and 3 pass, and the ``bench`` group runs seed 1 only. This is a
+  functional fault of the RTL or the testbench found by this run, not a
+  fault of the layout.
+* ``record``: cell area, wire length, exceptions and excepted endpoints
+  differed from the recorded figures, which were run 15's.
+  ``runs/signoff.csv`` now holds this run's figures from sign-off's
+  report.
+
+The project's measurements and ``make handoff`` on this layout follow.

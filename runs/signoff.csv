@@ -3,16 +3,16 @@ xcdr,bench_fc128_adapt_ppm,0
 xcdr,bench_fc128_latency_cycles,24
 xcdr,bench_fc128_mblocks_per_s,424.989
 xcdr,bench_lane_skew_ns,155.9
-xcdr,cell_area_um2,7516.57
-xcdr,core_area_um2,29118
-xcdr,die_area_um2,29487.8
-xcdr,excepted_endpoints,7252
-xcdr,exceptions,22
-xcdr,hold_slack_ns,0.002494
+xcdr,cell_area_um2,7727.18
+xcdr,core_area_um2,29673.5
+xcdr,die_area_um2,30046.8
+xcdr,excepted_endpoints,7374
+xcdr,exceptions,23
+xcdr,hold_slack_ns,-0.001575
 xcdr,max_delays_ns,1.19
 xcdr,period_ns,0.9412
-xcdr,power_mw,57.9864
-xcdr,setup_slack_ns,0.005081
-xcdr,synth_cells,48563
-xcdr,timed_endpoints,41643
-xcdr,wire_length_um,419933
+xcdr,power_mw,57.7568
+xcdr,setup_slack_ns,0.004667
+xcdr,synth_cells,49097
+xcdr,timed_endpoints,41875
+xcdr,wire_length_um,450001
