@@ -167,4 +167,26 @@ frozen, antenna, rebuilt, levels and faults did not apply. Four failed:
   ``runs/signoff.csv`` now holds this run's figures from sign-off's
   report.
 
-The project's measurements and ``make handoff`` on this layout follow.
+Measurements and hand-off
+-------------------------
+
+``make measure``, the last step of ``make signoff``, ran on the final
+database and parasitics. Passed: a clock at all 10,022 clock pins in
+func and shift mode; utilization of the L 56.0% (cells and taps 7,833
+um2, macros 3,933 um2), within the 2-point tolerance; SLVT cells 748 of
+52,200 (1.4%); Gray-bus spread at most 169.9 ps and latest arrival 546.3
+ps (core to lane 1 read pointer, slow corner); 16 scan chains shifting
+(24,056 checks); no unknown control output in 600 core cycles after
+reset. Failed, the clock report, at the slow corner: core_clk skew 93.9
+ps and insertion 368.1 ps (80 and 350 allowed), lane skew 131.1 to
+178.4 ps, lane insertion 258.8 to 338.7 ps (met), and lane input
+registers 125.7 to 163.1 ps against 90; at the fast corner core_clk skew
+87.9 ps and lane skew 105.4 to 165.4 ps.
+
+``make handoff NUM_CORES=3``, run beside the sign-off run, wrote each
+corner's Liberty view, the abstract as two rectangles of the die (the
+south-west notch outside) with 20 obstructions clipped to it, the four
+standalone SDCs, each of whose 1,364 port slacks was within 0.001 ps of
+the sign-off SDC's in plain OpenSTA, and the pin order (680 pins on four
+edges). Its make reran the GDS merge step of the final stage (same
+inputs) while sign-off ran; sign-off's DRC and LVS passed.

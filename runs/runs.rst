@@ -307,16 +307,15 @@ standard cells and taps, without the 3,933 um2 of macros.
      - not read
      - 7,812 with taps routed (55.9% of the L)
    * - 22
-     - ``47961ad`` from a clean clone, ``make signoff NUM_CORES=12``; ``9c41d8c`` from the ECO stage on
-     - ECO stage under way
-     - -21.7 at global routing; -10.0 routed, extracted, clock tree cells
-       at SLVT; +1.8 after the first ECO pass, extracted
+     - ``47961ad`` from a clean clone, ``make signoff NUM_CORES=12``; ``9c41d8c`` from the ECO stage on, two ECO passes
+     - final layout; SIGNOFF FAIL (hold, data slew at two clock leaf buffer inputs, gate-level ``fc8`` seed 2, record)
+     - +13.8 func, +4.7 shift (sign-off)
      - not read
-     - -2.0 routed, extracted; -30.1 after the first ECO pass, extracted
+     - -1.6 at the fast corner (sign-off, five endpoints)
      - none (as run 21)
-     - none after the 21st pass; none after the first ECO pass's router
-     - not read
-     - not measured
+     - none; DRC and LVS pass
+     - 52,200 placed
+     - 7,833 with taps (56.0% of the L)
 
 How the runs went
 -----------------
@@ -432,7 +431,10 @@ first stopped in setup repair on a global router error, which commit
 Run 22 (``run22_finished_layout.rst``) is ``make signoff`` from a clean
 clone of the present RTL, with the ECO stage's long-net repeaters. It
 repeated run 21 through detailed routing count for count, and its ECO
-stage went on from there.
+stage went on from there. With two ECO passes it gave the first finished
+layout of the present RTL, 6 h after the start, and sign-off failed on
+hold at five memory inputs, data slew at two of the ECO stage's clock
+leaf buffers, and a gate-level test that fails on the RTL too.
 
 Records
 -------
