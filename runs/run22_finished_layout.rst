@@ -161,7 +161,12 @@ frozen, antenna, rebuilt, levels and faults did not apply. Four failed:
   and lane 0's counters read 17 header errors where the test expects 18.
   Seeds 1 and 3 pass, and the ``bench`` group runs seed 1 only. This is a
   functional fault of the RTL or the testbench found by this run, not a
-  fault of the layout.
+  fault of the layout. A reading of the testbench and decoder, not
+  confirmed in simulation, points at the testbench: its code-error
+  character ``000011 1101`` after a character ending in ``110`` forms a
+  K28.5 comma off the word offset, on which the decoder drops word sync
+  as the specification requires; the injections at words 1091 and 1101
+  sit either side of the error block.
 * ``record``: cell area, wire length, exceptions and excepted endpoints
   differed from the recorded figures, which were run 15's.
   ``runs/signoff.csv`` now holds this run's figures from sign-off's
