@@ -50,10 +50,14 @@ FLOW_LOGS = $(FLOW_WORK)/logs/asap7/xcdr/base
 # finished pass or the routing stage writes) belongs to an unfinished pass,
 # so a pass that a stopped session left goes on from its cells.
 ECO_NO_ACCESS = $(FLOW_REPORTS)/5_4_eco_no_access
-# A third pass reroutes what the second leaves: on run 14 the second pass's
-# router ended on one M3 spacing violation, which a third pass cleared in 6
-# router passes (53 min)
-ECO_PASSES = 1 2 3
+# Two passes: the first mends the clock, slew, hold and setup that routing
+# leaves, the second what the first pass's own cells and wires leave. Each
+# pass's router takes about an hour on this die, so make signoff, with the
+# routing stage and sign-off, ends within about seven hours. What the second
+# pass leaves of hold and setup goes to the threshold swaps. A third pass
+# (ECO_PASSES="1 2 3") cleared one M3 spacing violation that the second
+# pass's router had left on run 14.
+ECO_PASSES = 1 2
 
 eco: route
 	@for pass in $(ECO_PASSES); do \

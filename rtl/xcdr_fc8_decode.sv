@@ -35,6 +35,7 @@ module xcdr_fc8_decode
   logic [4:0]  group_found;
   logic [2:0]  group_offset [5];
   logic        comma_seen;
+  logic        comma_multiple;
   logic [5:0]  comma_offset;
   logic [5:0]  alignment_offset;
   logic [1:0]  comma_count;
@@ -81,19 +82,26 @@ module xcdr_fc8_decode
     end
   end
 
-  // Take the lowest offset that holds a comma, in groups of eight
+  // Take the highest offset that holds a comma, in groups of eight
+  // The commas of one search act in line order, so the last one sets the
+  // alignment. An earlier comma has already moved it and restarted the count,
+  // so the last one never counts as a repeat when the search holds several.
   always_comb begin
+    comma_multiple = 1'b0;
     for (int group = 0; group < 5; group++) begin
       group_found[group] = |comma_found[8*group +: 8];
+      comma_multiple = comma_multiple
+        || (|(comma_found[8*group +: 8] & (comma_found[8*group +: 8] - 8'd1)));
       group_offset[group] = '0;
-      for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
         if (comma_found[8*group + bit_index]) begin
           group_offset[group] = 3'(bit_index);
         end
       end
     end
+    comma_multiple = comma_multiple || (|(group_found & (group_found - 5'd1)));
     comma_offset = '0;
-    for (int group = 4; group >= 0; group--) begin
+    for (int group = 0; group < 5; group++) begin
       if (group_found[group]) begin
         comma_offset = {3'(group), group_offset[group]};
       end
@@ -102,7 +110,8 @@ module xcdr_fc8_decode
 
   assign comma_seen = |comma_found;
   assign word_accept = enable && input_valid;
-  assign comma_repeats = (comma_offset == alignment_offset) && (comma_count != 2'd0);
+  assign comma_repeats = (comma_offset == alignment_offset) && (comma_count != 2'd0)
+    && !comma_multiple;
 
   // Follow the word sync rule
   always_comb begin
