@@ -4,9 +4,16 @@
 # typical corner. On the routed database, a leaf buffer whose sinks spread
 # over a long leaf wire can pass 150 ps at its far end. For each such leaf,
 # the sinks are split into two groups by location, and the far group gets a
-# copy of the leaf buffer, driven from the same parent net, at its centroid:
-# both groups keep the same number of buffers from the root, and each leaf
-# wire is about half as long.
+# copy of the leaf buffer, driven from the same parent net, so both groups
+# keep the same number of buffers from the root.
+#
+# Before routing, the copy goes to the far group's centroid. On a routed
+# database (reach_um above 0) it goes halfway from the leaf buffer to the
+# centroid, and at most reach_um from the leaf buffer. On run 22 the ECO
+# stage's copies at the centroid drew long branches of the parent net: one
+# copy's input reached 344 ps, over sign-off's 320 ps data slew, and
+# another's input wire and cell took 66.9 ps, which skewed its registers
+# against their neighbours and missed hold by 30.1 ps.
 #
 # The limit is read at the worst loaded corner (the slow one), which is never
 # faster than the typical corner that sign-off judges.
@@ -83,8 +90,20 @@ proc split_by_location {driver_xy sinks} {
   return [list $moved [lindex [list $c0 $c1] $move]]
 }
 
+# Point at most limit units from a towards b, and at most halfway
+proc toward_point {a b limit} {
+  lassign $a ax ay
+  lassign $b bx by
+  set length [expr {hypot($bx - $ax, $by - $ay)}]
+  if {$length == 0} {
+    return $a
+  }
+  set step [expr {min($length / 2.0, $limit)}]
+  return [list [expr {$ax + ($bx - $ax) * $step / $length}] [expr {$ay + ($by - $ay) * $step / $length}]]
+}
+
 # Split every leaf with a sink over limit_ps; returns the new buffers
-proc split_slow_clock_leaves {block limit_ps} {
+proc split_slow_clock_leaves {block limit_ps {reach_um 0}} {
   set leaves [dict create]
   set register_over [dict create]
   set over 0
@@ -132,9 +151,12 @@ proc split_slow_clock_leaves {block limit_ps} {
       }
     }
     # A macro's clock pin is a large load at the end of a long wire: it
-    # slows the whole leaf, so it gets a buffer of its own beside the pin.
-    # Where a register is over the limit too, the far group of the
-    # registers moves as well.
+    # slows the whole leaf, so it gets a buffer of its own beside the pin,
+    # or on a routed database halfway between the leaf buffer and the pin
+    # unless halfway falls on the macro. Where a register is over the limit
+    # too, the far group of the registers moves as well.
+    set driver_xy [inst_centre $driver_inst]
+    set units [$block getDbUnitsPerMicron]
     set groups {}
     if {[llength $macro_sinks]} {
       foreach iterm $macro_sinks {
@@ -144,12 +166,22 @@ proc split_slow_clock_leaves {block limit_ps} {
         }
         set macro_box [[$iterm getInst] getBBox]
         set x [expr {$x <= ([$macro_box xMin] + [$macro_box xMax]) / 2 ? [$macro_box xMin] - 2 * [$master getWidth] : [$macro_box xMax] + 2 * [$master getWidth]}]
+        lassign [toward_point $driver_xy [list $x $y] inf] hx hy
+        if {$reach_um > 0 && ($hx < [$macro_box xMin] - [$master getWidth] || $hx > [$macro_box xMax] + [$master getWidth]
+            || $hy < [$macro_box yMin] || $hy > [$macro_box yMax])} {
+          set x $hx
+          set y $hy
+        }
         lappend groups [list [list $iterm] [list $x $y]]
       }
     }
     if {[dict exists $register_over $name]} {
       if {[llength $sinks] >= 2} {
-        lappend groups [split_by_location [inst_centre $driver_inst] $sinks]
+        lassign [split_by_location $driver_xy $sinks] moved centre
+        if {$reach_um > 0} {
+          set centre [toward_point $driver_xy $centre [expr {$reach_um * $units}]]
+        }
+        lappend groups [list $moved $centre]
       } else {
         puts "Clock leaves: $name has [llength $sinks] register, left as it is"
       }

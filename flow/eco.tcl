@@ -181,7 +181,7 @@ allow_slvt_cells
 # the slow clock leaves; then mend data slew
 set lane_delays [delay_lane_input_branches $block $lane_input_target 6]
 puts "ECO: [llength $lane_delays] buffers added in front of the lanes' input branches"
-set split [split_slow_clock_leaves $block $clock_slew_limit]
+set split [split_slow_clock_leaves $block $clock_slew_limit 20.0]
 puts "ECO: [llength $split] clock buffers added"
 
 # In the first pass on run 11, slew repair left the net that the test_mode
