@@ -11,7 +11,12 @@
 # not) one step slower (SLVT to LVT, LVT to RVT), and keeps a swap only where
 # the endpoint's hold slack rises, the worst hold slack does not fall, setup
 # through the cell keeps 10 ps and the worst setup slack stays above the
-# lower of its first value and 2 ps.
+# lower of its first value and 2 ps. Where no data cell mends an endpoint,
+# the buffer that drives the launching register's clock pin is tried the
+# same way: a slower clock leaf launches later. On run 22 the mapper
+# buffer's write entry registers were already RVT, and five write data
+# inputs of its memory kept -1.6 ps at the fast corner (the memory's
+# 50 ps hold time, its clock about 40 ps after theirs).
 #
 # Setup: then, for each endpoint under 10 ps of setup slack, worst first, it
 # swaps cells of the data part one step faster (RVT to LVT, LVT to SLVT), and
@@ -119,6 +124,33 @@ proc cell_setup_ps {inst} {
   return [cell_slack_ps $inst slack_max]
 }
 
+# The buffer or inverter that drives a path's launching clock pin, or ""
+set register_clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set register_clock_pins [get_full_name $pin] 1
+}
+proc launch_clock_cell {path_end} {
+  set start [get_property $path_end startpoint]
+  if {[get_property $start is_port]} {
+    return ""
+  }
+  foreach pin [get_pins -of_objects [get_cells -of_objects $start] -filter "direction==input"] {
+    if {![dict exists $::register_clock_pins [get_full_name $pin]]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} {
+      return ""
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      set cell [get_cells -of_objects $driver]
+      set library_cell [get_lib_cells -of_objects $cell]
+      if {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]} {
+        return [get_full_name $cell]
+      }
+    }
+  }
+  return ""
+}
+
 # The cells of a path's data part: from the startpoint on, without ports
 # and without the capturing cell
 proc data_cells {path_end} {
@@ -168,6 +200,10 @@ while {$hold_first < 0 && [llength $swaps] < 200} {
   set endpoint_name [get_full_name $endpoint]
   set slack_before [get_property $path_end slack]
   set cells [data_cells $path_end]
+  set clock_cell [launch_clock_cell $path_end]
+  if {$clock_cell ne ""} {
+    lappend cells $clock_cell
+  }
   set mended 0
   foreach cell $cells {
     if {[dict exists $tried $cell]} continue
