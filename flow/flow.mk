@@ -48,7 +48,9 @@ FLOW_LOGS = $(FLOW_WORK)/logs/asap7/xcdr/base
 # Cells of pins that a pass's router found without an access point, one list
 # a pass. A list newer than the pass's input (5_route.odb, which only a
 # finished pass or the routing stage writes) belongs to an unfinished pass,
-# so a pass that a stopped session left goes on from its cells.
+# so a pass that a stopped session left goes on from its cells. Cell names
+# hold '$' (such as skid_block[77]$_DFF_P_), which make would expand in the
+# command line's value, so each is doubled there.
 ECO_NO_ACCESS = $(FLOW_REPORTS)/5_4_eco_no_access
 # Two passes: the first mends the clock, slew, hold and setup that routing
 # leaves, the second what the first pass's own cells and wires leave. Each
@@ -74,7 +76,7 @@ eco: route
 	    rm -f $$list; touch $$list; \
 	  fi; \
 	  attempt=1; listed=$$(wc -l < $$list); \
-	  until $(FLOW_MAKE) XCDR_ECO_PASS=$$pass XCDR_ECO_NO_ACCESS=$$list XCDR_ECO_DROP_INSTS="$$(tr '\n' ' ' < $$list)" \
+	  until $(FLOW_MAKE) XCDR_ECO_PASS=$$pass XCDR_ECO_NO_ACCESS=$$list XCDR_ECO_DROP_INSTS="$$(tr '\n' ' ' < $$list | sed 's/\$$/$$$$/g')" \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$$stem run; do \
 	    cp $(FLOW_LOGS)/$$stem.log $(FLOW_LOGS)/$${stem}_attempt$$attempt.log; \
 	    now=$$(wc -l < $$list); \

@@ -4,7 +4,7 @@
 # whose pins the router found without an access point, a pass that a stopped
 # run left goes on from its list, a later pass starts with an empty list, and
 # a value of XCDR_ECO_DROP_INSTS given on make's command line does not reach
-# the stage. Runs in seconds and needs only make and a shell.
+# the stage, and cell names that hold '$' reach it unchanged. Runs in seconds and needs only make and a shell.
 #
 # Usage: scripts/eco_resume_test.sh [checkout]   (default: this checkout)
 set -eu
@@ -34,7 +34,7 @@ run:
 	  n=\$\$(cat $scratch/fail_\$\$XCDR_ECO_PASS 2>/dev/null || echo 0); \\
 	  if [ \$\$n -gt 0 ]; then \\
 	    echo \$\$((n - 1)) > $scratch/fail_\$\$XCDR_ECO_PASS; \\
-	    echo cell_p\$\${XCDR_ECO_PASS}_\$\$n >> \$\$XCDR_ECO_NO_ACCESS; exit 3; \\
+	    echo cell_p\$\${XCDR_ECO_PASS}_\$\$n'\$\$_DFF_P_' >> \$\$XCDR_ECO_NO_ACCESS; exit 3; \\
 	  fi; \\
 	  if [ -f $scratch/stop_\$\$XCDR_ECO_PASS ]; then rm $scratch/stop_\$\$XCDR_ECO_PASS; exit 9; fi; \\
 	  touch $results/5_route.odb ;; \\
@@ -57,7 +57,7 @@ expect() {
 }
 run_eco() {
   make --no-print-directory -C "$checkout" eco FLOW_HOME="$stub" FLOW_WORK="$work" \
-    XCDR_ECO_DROP_INSTS=hand_cell >> "$scratch/make.log" 2>&1
+    ECO_PASSES="1 2 3" XCDR_ECO_DROP_INSTS=hand_cell >> "$scratch/make.log" 2>&1
 }
 
 # First run: pass 1 loses two pins in two attempts, then stops
@@ -68,7 +68,7 @@ if run_eco; then
   failures=$((failures + 1))
 fi
 expect "eco.tcl pass=1 drop=[]"
-expect "eco.tcl pass=1 drop=[cell_p1_2 cell_p1_1]"
+expect "eco.tcl pass=1 drop=[cell_p1_2\$_DFF_P_ cell_p1_1\$_DFF_P_]"
 
 # Second run: pass 1 goes on with both cells; pass 2 loses one pin
 : > "$calls"
@@ -78,14 +78,14 @@ if ! run_eco; then
   failures=$((failures + 1))
 fi
 first=$(grep -m1 '^eco.tcl' "$calls" || true)
-if [ "$first" = "eco.tcl pass=1 drop=[cell_p1_2 cell_p1_1]" ]; then
+if [ "$first" = "eco.tcl pass=1 drop=[cell_p1_2\$_DFF_P_ cell_p1_1\$_DFF_P_]" ]; then
   echo "ok: pass 1 went on from its list"
 else
   echo "FAIL: pass 1 began the second run with '$first'"
   failures=$((failures + 1))
 fi
 expect "eco.tcl pass=2 drop=[]"
-expect "eco.tcl pass=2 drop=[cell_p2_1]"
+expect "eco.tcl pass=2 drop=[cell_p2_1\$_DFF_P_]"
 expect "eco.tcl pass=3 drop=[]"
 if grep -q '^eco_swap.tcl' "$calls"; then
   echo "ok: the threshold swaps ran"
