@@ -801,6 +801,259 @@ module xcdr_tb;
     summary("8GFC");
   endtask
 
+  // Data words after the four Idle ordered sets, enough to outlast the lane flush
+  localparam int COMMA_ERROR_DATA_AFTER = 60;
+
+  // Words up to the errored one that a lane loss may take before the closing error block
+  localparam int COMMA_ERROR_CUT_WORDS = 6;
+
+  // Block that the pairing rules make of words index and index + 1
+  function automatic logic [65:0] word_pair_block(input int index);
+    logic [31:0] first;
+    logic [31:0] second;
+    bit first_data;
+    bit second_data;
+    if (client_words.error_at(index) || client_words.error_at(index + 1)) begin
+      return ERROR_BLOCK;
+    end
+    first = client_words.get(index);
+    second = client_words.get(index + 1);
+    first_data = client_words.kind_at(index) == WORD_DATA;
+    second_data = client_words.kind_at(index + 1) == WORD_DATA;
+    if (first_data && second_data) begin
+      return {second, first, 2'b01};
+    end
+    if (first == IDLE_WORD && second == IDLE_WORD) begin
+      return IDLE_BLOCK;
+    end
+    if (second_data) begin
+      return {second, first[31:8], 8'h2D, 2'b10};
+    end
+    if (first_data) begin
+      return {second[31:8], first, 8'h33, 2'b10};
+    end
+    return {second[31:8], 8'h00, first[31:8], 8'h55, 2'b10};
+  endfunction
+
+  // Check the recorded output from a directed ordered set to the end of the data after a line error
+  // The pairs from the ordered set pass in order until the cut. The cut may take the pairs of the last
+  // COMMA_ERROR_CUT_WORDS words up to the errored word, whose blocks the sync loss overtakes in the
+  // decoder and lane receiver or the flush takes from the lane buffer. The errored pair passes as an error
+  // block or not at all, then one closing error block and idle blocks follow. The stream resumes inside
+  // the data after the fourth ordered set, paired from that ordered set on, and passes whole to the end.
+  task automatic check_comma_error_output(input int start_word, input int error_word, input int end_word,
+                                          input int parity, input string what);
+    int k;
+    int pair;
+    int error_pair;
+    int reopen;
+    int errors;
+    int allowed_errors;
+    int idles;
+    int resume;
+    int lost;
+    string errored;
+    logic [31:0] first;
+    logic [31:0] second;
+    pair = start_word - ((start_word - parity) & 1);
+    error_pair = error_word - ((error_word - parity) & 1);
+    reopen = error_word + 4;
+
+    // Find the pair of the first directed ordered set
+    k = 0;
+    while (k < board.recorded.size() && board.recorded[k] != word_pair_block(pair)) begin
+      k++;
+    end
+    if (k == board.recorded.size()) begin
+      fail($sformatf("%s: the pair of words %0d and %0d is not in the output", what, pair, pair + 1));
+      return;
+    end
+
+    // Expect the pairs before the errored word's pair up to the cut
+    while (pair < error_pair && k < board.recorded.size() && board.recorded[k] == word_pair_block(pair)) begin
+      pair += 2;
+      k++;
+    end
+    if (pair < error_word - COMMA_ERROR_CUT_WORDS) begin
+      fail($sformatf("%s: the stream is cut before the pair of words %0d and %0d, more than %0d words before the errored word %0d",
+                     what, pair, pair + 1, COMMA_ERROR_CUT_WORDS, error_word));
+      return;
+    end
+
+    // Expect the errored pair's error block, if it passed, and the closing one
+    allowed_errors = pair == error_pair && error_pair != error_word ? 2 : 1;
+    errors = 0;
+    while (k < board.recorded.size() && board.recorded[k] == ERROR_BLOCK) begin
+      errors++;
+      k++;
+    end
+    if (errors < 1 || errors > allowed_errors) begin
+      fail($sformatf("%s: %0d error blocks after word %0d, expected %0d at most and one closing error block at least", what,
+                     errors, pair - 1, allowed_errors));
+    end
+    idles = 0;
+    while (k < board.recorded.size() && board.recorded[k] == IDLE_BLOCK) begin
+      idles++;
+      k++;
+    end
+    if (k == board.recorded.size()) begin
+      fail($sformatf("%s: no client block after the closing error block", what));
+      return;
+    end
+
+    // Expect the stream to resume paired from the fourth ordered set
+    if (board.split(board.recorded[k], first, second) != 1) begin
+      fail($sformatf("%s: block %017h after the cut cannot come from two words", what, board.recorded[k]));
+      return;
+    end
+    resume = first != IDLE_WORD ? client_words.find(first) : client_words.find(second) - 1;
+    if (resume >= reopen && ((resume - reopen) & 1) != 0) begin
+      fail($sformatf("%s: the stream resumes with words %0d and %0d, paired at an odd distance from word %0d, so word sync did not return at the third ordered set (word %0d)",
+                     what, resume, resume + 1, reopen, reopen - 1));
+      return;
+    end
+    if (resume < reopen || resume >= end_word || board.recorded[k] != word_pair_block(resume)) begin
+      fail($sformatf("%s: the stream resumes with block %017h (word %0d first), expected a pair from word %0d, after the third ordered set, up to word %0d",
+                     what, board.recorded[k], resume, reopen, end_word));
+      return;
+    end
+    lost = resume - pair - (errors == 2 ? 2 : 0);
+    errored = errors == 2 ? "passed as an error block" : "not passed";
+    note($sformatf("%s: last pair before the cut ends at word %0d, errored word %0d %s, %0d error blocks, %0d idle blocks, resumed at word %0d (fourth ordered set %0d), %0d words not passed",
+                   what, pair - 1, error_word, errored, errors, idles, resume, reopen, lost));
+
+    // Expect the rest of the data whole
+    for (pair = resume; pair <= end_word; pair += 2) begin
+      if (k >= board.recorded.size()) begin
+        fail($sformatf("%s: the output ends before the pair of words %0d and %0d", what, pair, pair + 1));
+        return;
+      end
+      if (board.recorded[k] != word_pair_block(pair)) begin
+        fail($sformatf("%s: block %017h where the pair of words %0d and %0d gives %017h", what, board.recorded[k], pair,
+                       pair + 1, word_pair_block(pair)));
+        return;
+      end
+      k++;
+    end
+  endtask
+
+  // Send one directed line error and check the output and registers
+  task automatic comma_error_round(input bit second_half, input string what);
+    logic [31:0] value;
+    logic [15:0] counted;
+    int parity;
+    int start_word;
+    int error_word;
+    int end_word;
+    int data_before;
+    real deadline;
+    if (!board.synced) begin
+      fail($sformatf("%s: the scoreboard has lost the word stream before the error", what));
+      return;
+    end
+    management.read(REG_LANE_COUNTERS, value);
+    counted = value[15:0];
+    management.write(REG_EVENTS, 32'h7);
+
+    // Append a directed run: an ordered set, data ending in the errored word, four Idle ordered sets, data and an ordered set
+    // The errored word takes the half of its pair that the round asks for, from the pairing seen at the output.
+    parity = board.parity;
+    client_words.extend(word_last_index + 4);
+    repeat (8) begin
+      client_words.append(IDLE_WORD, WORD_IDLE);
+    end
+    start_word = client_words.value.size();
+    client_words.append(client_words.ordered_word(), WORD_ORDERED);
+    data_before = 24;
+    if ((((start_word + data_before - parity) & 1) != 0) != second_half) begin
+      data_before++;
+    end
+    repeat (data_before) begin
+      client_words.append(client_words.data_word(), WORD_DATA);
+    end
+    error_word = client_words.value.size() - 1;
+    repeat (4) begin
+      client_words.append(IDLE_WORD, WORD_IDLE);
+    end
+    repeat (COMMA_ERROR_DATA_AFTER) begin
+      client_words.append(client_words.data_word(), WORD_DATA);
+    end
+    end_word = client_words.value.size();
+    client_words.append(client_words.ordered_word(), WORD_ORDERED);
+    board.recorded.delete();
+    board.recording = 1'b1;
+    word_comma_error_sent = 1'b0;
+    word_comma_error = error_word;
+    note($sformatf("%s: ordered set at word %0d, errored data word %0d, Idle ordered sets %0d to %0d, data to word %0d",
+                   what, start_word, error_word, error_word + 1, error_word + 4, end_word - 1));
+
+    // Check the output strictly up to the directed ordered set and the sending of the error
+    deadline = $realtime + 20000.0;
+    while ((board.position <= start_word || !word_comma_error_sent) && $realtime < deadline) begin
+      cycles(2);
+    end
+    if (board.position <= start_word || !word_comma_error_sent) begin
+      fail($sformatf("%s: the output did not reach word %0d or the line error was not sent", what, start_word));
+      return;
+    end
+    if (!word_comma_error_shared || word_comma_ordered_offset != word_line_offset) begin
+      fail($sformatf("%s: the false comma (offset %0d) and the ordered set's comma (offset %0d) are not in one search at the word offset %0d",
+                     what, word_comma_error_offset, word_comma_ordered_offset, word_line_offset));
+    end
+    open_window(what);
+
+    // Wait for the lane loss and the return to RUN
+    deadline = $realtime + 20000.0;
+    forever begin
+      management.read(REG_EVENTS, value);
+      if (value[0] || $realtime > deadline) begin
+        break;
+      end
+      cycles(20);
+    end
+    if (!value[0]) begin
+      fail($sformatf("%s: no lane loss in EVENTS after the word sync loss", what));
+    end
+    wait_state(3, SPEED_8G, 8000.0, {what, ": RUN"});
+    word_comma_error = -1;
+    while (word_last_index <= end_word) begin
+      cycles(20);
+    end
+    close_window(what);
+    board.recording = 1'b0;
+
+    // Check the output, the header error count and the events
+    check_comma_error_output(start_word, error_word, end_word, parity, what);
+    expect_counters(0, counted + 1, 0, what);
+    expect_events(3'b101, what, 3'b111);
+    management.read_expect(REG_LANE_STATUS, 32'h0000_0003, 32'h0000_0003);
+    summary(what);
+  endtask
+
+  // A line error that forms a comma in the same search as the next ordered set's comma
+  task automatic test_fc8_false_comma();
+    board.word_mode = 1'b1;
+    lane_ppm = 50.0;
+    ready_pattern = READY_ONE_OF;
+    ready_parameter = 40;
+    gap_check = 1;
+
+    // Place the words so that the errored character's comma shares a search with the next word's comma
+    word_line_offset = 22 + int'($urandom % 18);
+    note($sformatf("8GFC words start at bit %0d of the received word", word_line_offset));
+    bring_up(SPEED_8G, "8GFC bring-up");
+    management.read_expect(REG_RATE_STATUS, 32'h0000_0031, 32'h0000_00FF);
+    #2000;
+
+    comma_error_round(1'b1, "line error in the second word of a pair");
+    #2000;
+    comma_error_round(1'b0, "line error in the first word of a pair");
+    #2000;
+    management.read_expect(REG_LANE_STATUS, 32'h0000_0003, 32'h0000_0003);
+    gap_check = 0;
+    summary("8GFC false comma");
+  endtask
+
   // Speed changes in mid-traffic with no output gap
   task automatic test_speed_change();
     longint matched;
@@ -2237,13 +2490,17 @@ module xcdr_tb;
     end
 `else
     case (test_name)
-      // The bench list runs the short-gap and lane-move tests with the lane faults, and the latency settings after the workload
+      // The bench list runs the short-gap and lane-move tests with the lane faults, the false comma after the 8GFC test, and the latency settings after the workload
       "fc128_workload": begin
         test_fc128_workload();
         test_latency();
       end
       "single_lane": test_single_lane();
-      "fc8": test_fc8();
+      "fc8": begin
+        test_fc8();
+        test_fc8_false_comma();
+      end
+      "fc8_false_comma": test_fc8_false_comma();
       "speed_change": test_speed_change();
       "lane_faults": begin
         test_lane_faults();

@@ -122,6 +122,12 @@ package xcdr_tb_pkg;
   int word_injected_errors = 0;
   int word_injected_controls = 0;
   int word_last_index = -1;
+  int word_line_offset = 0;
+  int word_comma_error = -1;
+  bit word_comma_error_sent = 0;
+  bit word_comma_error_shared = 0;
+  int word_comma_error_offset = -1;
+  int word_comma_ordered_offset = -1;
 
   // Mapper controls and observations
   int ready_pattern = READY_TWO_OF_FIVE;
@@ -589,6 +595,10 @@ package xcdr_tb_pkg;
     longint resyncs;
     bit trace_adaptation;
 
+    // 66-bit blocks of the output, kept while a test asks for them
+    bit recording;
+    logic [65:0] recorded [$];
+
     function new(BlockStream block_source, WordStream word_source);
       blocks = block_source;
       words = word_source;
@@ -627,6 +637,7 @@ package xcdr_tb_pkg;
       garbage = 0;
       resyncs = 0;
       trace_adaptation = $test$plusargs("trace_adaptation");
+      recording = 1'b0;
     endfunction
 
     function string show(logic [65:0] value);
@@ -702,6 +713,9 @@ package xcdr_tb_pkg;
       end
       block_now_ns = now_ns;
       for (int k = 0; k < 4; k++) begin
+        if (recording) begin
+          recorded.push_back(part[k]);
+        end
         if (close_fill > 0) begin
           close_fill--;
           if (part[k] != IDLE_BLOCK) begin

@@ -25,6 +25,7 @@ module xcdr_tb_word_tx (
   int targeted = 0;
   int quiet_until = 0;
   longint handled = 0;
+  longint line_bits = 0;
   logic [39:0] next_word = '0;
   bit next_valid = 1'b0;
 
@@ -37,6 +38,7 @@ module xcdr_tb_word_tx (
     for (int i = 0; i < 10; i++) begin
       line.push_back(character[i]);
     end
+    line_bits += 10;
   endtask
 
   // Whether the line ends in 1, 1, 0, the start of the comma 1100000
@@ -44,6 +46,59 @@ module xcdr_tb_word_tx (
     int size = line.size();
     return size >= 3 && line[size - 3] == 1'b1 && line[size - 2] == 1'b1 && line[size - 1] == 1'b0;
   endfunction
+
+  // Send a data word whose character 2 arrives as 000000 1111
+  // Character 1 is picked to end in h = j = 1, so the errored character forms the comma 1100000 with it.
+  // Character 3 starts with a = 0, so that no second comma forms, and has an unbalanced sub-block, so the
+  // receiver's running disparity agrees with the transmitter's again before the next word.
+  task automatic send_comma_error(input logic [31:0] value);
+    longint start;
+    longint comma;
+    logic [7:0] pick;
+    logic [9:0] character;
+    bit trial;
+    start = line_bits;
+    send(encode_data(value[7:0], positive, 1'b0));
+
+    // Pick character 1
+    pick = value[15:8];
+    for (int tries = 0; tries < 256; tries++) begin
+      trial = positive;
+      character = encode_data(pick, trial, 1'b0);
+      if (character[8] && character[9]) begin
+        break;
+      end
+      pick++;
+    end
+    send(encode_data(pick, positive, 1'b0));
+
+    // Replace character 2 on the line
+    character = encode_data(value[23:16], positive, 1'b0);
+    send(character_bits(6'b000000, 4'b1111));
+
+    // Pick character 3
+    pick = value[31:24];
+    for (int tries = 0; tries < 256; tries++) begin
+      trial = positive;
+      character = encode_data(pick, trial, 1'b0);
+      if (!character[0] && (ones(character, 6) != 3 || ones({6'd0, character[9:6]}, 4) != 2)) begin
+        break;
+      end
+      pick++;
+    end
+    send(encode_data(pick, positive, 1'b0));
+
+    // Locate the false comma and the next word's comma in the receiver's searches
+    comma = start + 18;
+    word_comma_error_offset = int'(comma % 40);
+    word_comma_ordered_offset = int'((start + 40) % 40);
+    word_comma_error_shared = comma / 40 == (start + 40) / 40;
+    word_comma_error_sent = 1'b1;
+    client_words.make_error(index);
+    note($sformatf("8GFC line error in word %0d: a comma at offset %0d of a search, the next word's comma at offset %0d of %s",
+                   index, word_comma_error_offset, word_comma_ordered_offset,
+                   word_comma_error_shared ? "the same search" : "the next search"));
+  endtask
 
   // Encode the next word of the stream onto the line
   task automatic encode_next();
@@ -56,6 +111,12 @@ module xcdr_tb_word_tx (
     bit done;
     value = client_words.get(index);
     kind = client_words.kind_at(index);
+    if (index == word_comma_error && kind == WORD_DATA) begin
+      send_comma_error(value);
+      word_last_index = index;
+      index++;
+      return;
+    end
 
     // Choose an injected error for a data word, and for the last two kinds the character that carries it
     corrupt = 1'b0;
@@ -176,8 +237,16 @@ module xcdr_tb_word_tx (
       started = 1'b1;
       index = word_first;
       line.delete();
+      line_bits = 0;
       positive = 1'b0;
       error_countdown = word_error_spacing;
+
+      // Start the words at a bit offset of the received word
+      // Alternate bits hold no run of two, so they form no comma with the first character.
+      for (int i = 0; i < word_line_offset; i++) begin
+        line.push_back(i[0]);
+        line_bits++;
+      end
     end
     while (line.size() < 80) begin
       encode_next();
