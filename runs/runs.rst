@@ -309,13 +309,33 @@ standard cells and taps, without the 3,933 um2 of macros.
    * - 22
      - ``47961ad`` from a clean clone, ``make signoff NUM_CORES=12``; ``9c41d8c`` from the ECO stage on, two ECO passes
      - final layout; SIGNOFF FAIL (hold, data slew at two clock leaf buffer inputs, gate-level ``fc8`` seed 2, record)
-     - +13.8 func, +4.7 shift (sign-off)
+     - +27.8 func, +4.7 shift (sign-off)
      - not read
      - -1.6 at the fast corner (sign-off, five endpoints)
      - none (as run 21)
      - none; DRC and LVS pass
      - 52,200 placed
      - 7,833 with taps (56.0% of the L)
+   * - 23
+     - ``4dc2ab8`` from a clean clone, ``make signoff NUM_CORES=12``; ``124f7bb`` from the ECO stage on; stopped in the first ECO pass and finished by a second make
+     - final layout; sign-off stopped after 24 groups (electrical failed on data slew)
+     - +11.0 (threshold swaps' session)
+     - not read
+     - +2.5 (threshold swaps' session)
+     - none
+     - none; DRC and LVS pass
+     - not read
+     - not read
+   * - 24
+     - ``f73dd3d`` from a clean clone, ``make signoff NUM_CORES=11``, one make
+     - RUN24_STAGE
+     - RUN24_SETUP
+     - not read
+     - RUN24_HOLD
+     - none
+     - RUN24_DRC
+     - RUN24_CELLS
+     - RUN24_AREA
 
 How the runs went
 -----------------
@@ -436,6 +456,12 @@ layout of the present RTL, 6 h after the start, and sign-off failed on
 hold at five memory inputs, data slew at two of the ECO stage's clock
 leaf buffers, and a gate-level test that fails on the RTL too.
 
+Runs 23 and 24 (``run23_mended_decoder.rst``) are ``make signoff`` from
+clean clones of the mended 8GFC decoder. Both routed in about 1 h 40 min
+from the start, and the ECO stage met hold and clock slew in two passes.
+Run 23's make stopped on a cell name that make had expanded; run 24 is the
+same flow with that mended, in one make. RUN24_SUMMARY
+
 Records
 -------
 
@@ -486,3 +512,6 @@ Records
   detailed routing and the ECO stage
 * ``run22_finished_layout.rst``: the present design from a clean clone
   through the ECO stage, with repeaters on long nets
+* ``run23_mended_decoder.rst``: the mended 8GFC decoder from clean clones
+  (runs 23 and 24), the ECO stage's stop on a cell name holding '$', the
+  routed core_clk trunk, and run 24's sign-off
