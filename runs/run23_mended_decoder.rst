@@ -132,7 +132,47 @@ standalone SDCs, each of whose 1,364 port slacks was within 0.001 ps of the
 sign-off SDC's in plain OpenSTA, and the pin order (680 pins on four
 edges).
 
-RUN24_MEASURE_RECORD
+Measurements
+------------
+
+``make measure``, the last step of ``make signoff``, ran on the final
+database and parasitics. Passed: a clock at all 10,022 clock pins in func
+and shift mode; SLVT cells 813 of 52,928 (1.5%); Gray-bus spread at most
+99.9 ps and latest arrival 489.7 ps; 16 scan chains shifting (24,056
+checks); no unknown control output in 600 core cycles after reset.
+Failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Run 15
+     - Run 22
+     - Run 24
+   * - utilization of the L
+     - 54% +- 2 points
+     - not read here
+     - 56.0%
+     - 56.3%
+   * - core_clk skew, insertion (slow corner)
+     - 80 ps, 350 ps
+     - met
+     - 93.9 ps, 368.1 ps
+     - 96.6 ps, 405.9 ps
+   * - lane skew (slow corner)
+     - 80 ps
+     - 113.4 to 126.6 ps
+     - 131.1 to 178.4 ps
+     - 117.2 to 159.3 ps
+   * - lane input registers (slow corner)
+     - 90 ps
+     - 121.6 to 135.6 ps
+     - 125.7 to 163.1 ps
+     - 124.8 to 138.6 ps
+
+At the fast corner core_clk reads 77.1 ps and 287.2 ps, within both
+targets. Lane insertion is 248.4 to 294.3 ps at the slow corner.
 
 Testbench
 ---------

@@ -328,14 +328,14 @@ standard cells and taps, without the 3,933 um2 of macros.
      - not read
    * - 24
      - ``f73dd3d`` from a clean clone, ``make signoff NUM_CORES=11``, one make
-     - RUN24_STAGE
-     - RUN24_SETUP
+     - final layout; SIGNOFF FAIL on data slew alone (seven flop output nets, up to 412.3 ps)
+     - +11.0 func, +56.0 shift (sign-off)
      - not read
-     - RUN24_HOLD
+     - +2.5 at the fast corner (sign-off)
      - none
-     - RUN24_DRC
-     - RUN24_CELLS
-     - RUN24_AREA
+     - none; DRC and LVS pass
+     - 52,928 placed
+     - 7,894 with taps (56.3% of the L)
 
 How the runs went
 -----------------
@@ -460,7 +460,7 @@ Runs 23 and 24 (``run23_mended_decoder.rst``) are ``make signoff`` from
 clean clones of the mended 8GFC decoder. Both routed in about 1 h 40 min
 from the start, and the ECO stage met hold and clock slew in two passes.
 Run 23's make stopped on a cell name that make had expanded; run 24 is the
-same flow with that mended, in one make. RUN24_SUMMARY
+same flow with that mended, in one make. Run 24 met setup, hold, clock slew and gate-level simulation, and sign-off failed only on data slew at seven flop output nets; core_clk skew and insertion, lane skew, lane input registers and utilization missed their targets in the measurements.
 
 Records
 -------
