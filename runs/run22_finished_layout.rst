@@ -166,7 +166,8 @@ frozen, antenna, rebuilt, levels and faults did not apply. Four failed:
   character ``000011 1101`` after a character ending in ``110`` forms a
   K28.5 comma off the word offset, on which the decoder drops word sync
   as the specification requires; the injections at words 1091 and 1101
-  sit either side of the error block.
+  sit either side of the error block. Simulation later confirmed this at the
+  decoder, and the testbench was mended (``run23_mended_decoder.rst``).
 * ``record``: cell area, wire length, exceptions and excepted endpoints
   differed from the recorded figures, which were run 15's.
   ``runs/signoff.csv`` now holds this run's figures from sign-off's
