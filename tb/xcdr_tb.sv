@@ -768,12 +768,13 @@ module xcdr_tb;
     word_error_spacing = 9;
     word_disparity_errors = 6;
     word_code_errors = 6;
+    word_sub_block_errors = 6;
     word_alternate_errors = 6;
     word_control_errors = 6;
     word_ordered_errors = 4;
     #12000;
-    if (word_disparity_errors != 0 || word_code_errors != 0 || word_alternate_errors != 0 || word_control_errors != 0
-        || word_ordered_errors != 0) begin
+    if (word_disparity_errors != 0 || word_code_errors != 0 || word_sub_block_errors != 0 || word_alternate_errors != 0
+        || word_control_errors != 0 || word_ordered_errors != 0) begin
       fail("8GFC errors not all sent");
     end
     expect_counters(0, word_injected_errors, 0, "8GFC errors");

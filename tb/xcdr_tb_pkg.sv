@@ -115,6 +115,7 @@ package xcdr_tb_pkg;
   int word_slips = 0;
   int word_disparity_errors = 0;
   int word_code_errors = 0;
+  int word_sub_block_errors = 0;
   int word_alternate_errors = 0;
   int word_control_errors = 0;
   int word_ordered_errors = 0;

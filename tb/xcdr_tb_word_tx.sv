@@ -15,7 +15,9 @@ module xcdr_tb_word_tx (
   localparam int ERROR_ALTERNATE = 3;
   localparam int ERROR_CONTROL = 4;
   localparam int ERROR_ORDERED = 5;
-  localparam string ERROR_NAME [6] = '{"no", "code", "disparity", "alternate code", "control character", "K28.7 ordered set"};
+  localparam int ERROR_SUB_BLOCK = 6;
+  localparam string ERROR_NAME [7] = '{"no", "code", "disparity", "alternate code", "control character", "K28.7 ordered set",
+                                       "4-bit sub-block disparity"};
 
   logic line [$];
   bit positive = 1'b0;
@@ -121,12 +123,13 @@ module xcdr_tb_word_tx (
     // Choose an injected error for a data word, and for the last two kinds the character that carries it
     corrupt = 1'b0;
     error_kind = ERROR_NONE;
-    if (kind == WORD_DATA && (word_disparity_errors > 0 || word_code_errors > 0
+    if (kind == WORD_DATA && (word_disparity_errors > 0 || word_code_errors > 0 || word_sub_block_errors > 0
                               || word_alternate_errors > 0 || word_control_errors > 0)) begin
       if (error_countdown <= 0) begin
         corrupt = 1'b1;
         error_kind = word_code_errors > 0 ? ERROR_CODE
                    : word_disparity_errors > 0 ? ERROR_DISPARITY
+                   : word_sub_block_errors > 0 ? ERROR_SUB_BLOCK
                    : word_alternate_errors > 0 ? ERROR_ALTERNATE : ERROR_CONTROL;
         error_countdown = word_error_spacing;
       end else begin
@@ -137,7 +140,8 @@ module xcdr_tb_word_tx (
 
     // Start an ordered set with K28.7 once the word errors are sent, away from any other error
     if (kind == WORD_ORDERED && word_ordered_errors > 0 && !corrupt && index >= quiet_until
-        && word_code_errors == 0 && word_disparity_errors == 0 && word_alternate_errors == 0 && word_control_errors == 0) begin
+        && word_code_errors == 0 && word_disparity_errors == 0 && word_sub_block_errors == 0 && word_alternate_errors == 0
+        && word_control_errors == 0) begin
       corrupt = 1'b1;
       error_kind = ERROR_ORDERED;
     end
@@ -177,6 +181,16 @@ module xcdr_tb_word_tx (
         done = 1'b1;
         continue;
       end
+      if (corrupt && !done && error_kind == ERROR_SUB_BLOCK && positive == word_sub_block_errors[0]) begin
+        // D9 keeps the running disparity through its balanced 6-bit code 100101, then takes the 4-bit code of
+        // D.x.0 for the other running disparity: 0100 after negative, 1011 after positive. Only the
+        // 4-bit sub-block breaks the disparity rule. The character leaves the running disparity as it found
+        // it, and its leading 1, 0 forms no comma with the character before. The remaining count's parity
+        // picks the running disparity, so that both columns of the code are tried.
+        send(positive ? character_bits(6'b100101, 4'b1011) : character_bits(6'b100101, 4'b0100));
+        done = 1'b1;
+        continue;
+      end
       if (corrupt && !done && error_kind == ERROR_ALTERNATE && k == target && positive) begin
         // D21.7 with the alternate 4-bit code 1000, which D21 never takes: a code violation that forms no comma
         send(character_bits(6'b101010, 4'b1000));
@@ -204,6 +218,7 @@ module xcdr_tb_word_tx (
       case (error_kind)
         ERROR_CODE: word_code_errors--;
         ERROR_DISPARITY: word_disparity_errors--;
+        ERROR_SUB_BLOCK: word_sub_block_errors--;
         ERROR_ALTERNATE: word_alternate_errors--;
         ERROR_CONTROL: word_control_errors--;
         default: word_ordered_errors--;
