@@ -242,22 +242,37 @@ puts "ECO: [llength $port_buffers] input ports buffered"
 # Slew repair below judges a net by its placement estimate. On run 21 it
 # left the test_mode buffer's net, whose routed wire runs up to 160 um to
 # five reset synchronizer inverters, at 411.7 ps at the slow corner after
-# three passes. From the second pass on, when the first pass's slew repair
-# has run and its nets are routed and extracted, a net of at most 16 loads
-# spread over more than 80 um whose extracted wire breaks the constraints'
-# 280 ps gets repeaters 45 um apart (long_net_repeaters.tcl).
+# three passes; on run 24 it left 25 pins over the constraints' 280 ps after
+# the second pass, among them two nets of 46 um that scan flip-flops of the
+# smallest size drove at up to 412.3 ps. From the second pass on, when the
+# first pass's slew repair has run and its nets are routed and extracted, a
+# net whose extracted wire breaks 280 ps gets repeaters 45 um apart when it
+# has at most 16 loads spread over more than 80 um, and otherwise a buffer
+# beside its driving cell, BUFx4 for at most 16 loads and BUFx8 for more
+# (long_net_repeaters.tcl). Both lists are taken before either change.
 source [file join $::env(XCDR_FLOW) long_net_repeaters.tcl]
 set repeaters {}
+set driver_buffers {}
 if {$pass >= 2} {
-  foreach item [long_slow_nets $block 280.0 80.0 16] {
+  set long_nets [long_slow_nets $block 280.0 80.0 16]
+  set short_nets [short_slow_nets $block 280.0 80.0 16]
+  foreach item $long_nets {
     lassign $item net worst span
     set name [$net getName]
     set added [add_long_net_repeaters $block $net BUFx4_ASAP7_75t_R 45 25]
     puts [format "ECO: net %s reached %.1f ps over %.1f um; %d repeaters" $name $worst $span [llength $added]]
     set repeaters [concat $repeaters $added]
   }
+  foreach item $short_nets {
+    lassign $item net worst span loads
+    set master [expr {$loads > 16 ? "BUFx8_ASAP7_75t_R" : "BUFx4_ASAP7_75t_R"}]
+    set buffer [add_driver_buffer $block $net $master]
+    puts [format "ECO: net %s reached %.1f ps over %.1f um with %d loads; driven from %s (%s)" \
+      [$net getName] $worst $span $loads [$buffer getName] $master]
+    lappend driver_buffers $buffer
+  }
 }
-puts "ECO: [llength $repeaters] repeaters added on long nets"
+puts "ECO: [llength $repeaters] repeaters added on long nets, [llength $driver_buffers] buffers beside the driving cells of other slow nets"
 
 # A net whose pins changed loses its extracted values, and repair then reads
 # it by the wire-load model, in effect without wire (warning EST-0027 on run

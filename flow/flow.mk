@@ -162,12 +162,13 @@ handoff-placed:
 	$(MAKE) handoff-constraints HANDOFF=$(HANDOFF_PLACED) HANDOFF_ODB=$(FLOW_RESULTS)/3_place.odb \
 	  HANDOFF_NETLIST=$(HANDOFF_PLACED)/3_place.v HANDOFF_SPEF=$(HANDOFF_PLACED)/3_place.spef
 
-# Test of the ECO stage's long-net repeaters on a copy of the placed
-# database's netlist in memory (nothing is written): nets over 150 ps
-# and 80 um, and one output port's net
+# Test of the ECO stage's long-net repeaters and driver buffers on a copy
+# of the placed database's netlist in memory (nothing is written): nets
+# over 150 ps and 80 um, and one output port's net, get repeaters; other
+# nets over 100 ps get a buffer beside their driving cell
 long-net-repeaters-test:
 	$(FLOW_MAKE) XCDR_TEST_ODB=$(FLOW_RESULTS)/3_place.odb XCDR_TEST_SDC=$(FLOW_RESULTS)/3_place.sdc \
-	  XCDR_TEST_LIMIT=150 RUN_SCRIPT=$(CURDIR)/scripts/long_net_repeaters_test.tcl \
+	  XCDR_TEST_LIMIT=150 XCDR_TEST_SHORT_LIMIT=100 RUN_SCRIPT=$(CURDIR)/scripts/long_net_repeaters_test.tcl \
 	  RUN_LOG_NAME_STEM=long_net_repeaters_test run
 
 check-floorplan:

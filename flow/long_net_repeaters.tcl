@@ -6,8 +6,11 @@
 # splits such a net's loads into groups that lie close together, and drives
 # each group from a chain of buffers along the Manhattan path from the
 # driver, one buffer each step. An output port on such a net stays on it,
-# and the net is then driven from the end of its own chain. Legalization
-# and routing follow in the ECO stage.
+# and the net is then driven from the end of its own chain. A slow net
+# whose loads lie close together, or that has many loads, is instead driven
+# from a buffer beside its driving cell: on run 24 a scan flip-flop of the
+# smallest size drove two loads about 46 um away at up to 412.3 ps at the
+# slow corner. Legalization and routing follow in the ECO stage.
 
 # Location of an instance's centre, in database units
 proc long_net_inst_centre {inst} {
@@ -36,11 +39,11 @@ proc long_net_bterm_centre {bterm} {
 }
 
 # Signal nets (clock nets have the CLOCK type here; nets of input ports are
-# left to the input port buffers), with a load pin or output port over
-# limit_ps in this session, loads spread over more than min_span_um (half
-# perimeter, driver included) and at most max_loads loads. Returns a list
-# of {net worst_ps span_um}.
-proc long_slow_nets {block limit_ps min_span_um max_loads} {
+# left to the input port buffers) with a driving cell and a load pin or
+# output port over limit_ps in this session. Returns a list of
+# {net worst_ps span_um loads}, where span_um is the half perimeter of the
+# pins (driver included) and loads counts load pins and output ports.
+proc slow_signal_nets {block limit_ps} {
   set units [$block getDbUnitsPerMicron]
   set found {}
   foreach net [$block getNets] {
@@ -55,7 +58,6 @@ proc long_slow_nets {block limit_ps min_span_um max_loads} {
     if {$inputs} continue
     set iterms [$net getITerms]
     if {[llength $iterms] + [llength $bterms] < 2} continue
-    if {[llength $iterms] + [llength $bterms] - 1 > $max_loads} continue
     set sta_net [get_nets -quiet [$net getName]]
     if {![llength $sta_net]} continue
     set worst 0.0
@@ -85,10 +87,83 @@ proc long_slow_nets {block limit_ps min_span_um max_loads} {
     }
     set span [expr {(double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) + \
       ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / $units}]
-    if {$span <= $min_span_um} continue
+    lappend found [list $net $worst $span [expr {[llength $iterms] + [llength $bterms] - 1}]]
+  }
+  return $found
+}
+
+# Slow nets with loads spread over more than min_span_um and at most
+# max_loads loads. Returns a list of {net worst_ps span_um}.
+proc long_slow_nets {block limit_ps min_span_um max_loads} {
+  set found {}
+  foreach item [slow_signal_nets $block $limit_ps] {
+    lassign $item net worst span loads
+    if {$loads > $max_loads || $span <= $min_span_um} continue
     lappend found [list $net $worst $span]
   }
   return $found
+}
+
+# Slow nets that long_slow_nets leaves with the same min_span_um and
+# max_loads: loads within min_span_um, or more than max_loads loads.
+# Returns a list of {net worst_ps span_um loads}.
+proc short_slow_nets {block limit_ps min_span_um max_loads} {
+  set found {}
+  foreach item [slow_signal_nets $block $limit_ps] {
+    lassign $item net worst span loads
+    if {$loads <= $max_loads && $span > $min_span_um} continue
+    lappend found $item
+  }
+  return $found
+}
+
+# Drive a net from a buffer beside its driving cell. The driving cell moves
+# to a new net that holds only the buffer's input; the net keeps its name,
+# its loads and its output ports, and the buffer drives it. Returns the
+# buffer.
+proc add_driver_buffer {block net master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "long_net_repeaters: no $master_name"
+  }
+  set core [$block getCoreArea]
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    }
+  }
+  if {[llength $drivers] != 1} {
+    error "long_net_repeaters: net [$net getName] has [llength $drivers] driving cells"
+  }
+  set driver [lindex $drivers 0]
+  # Beside the driving pin, which on a macro lies at its edge
+  set pin_box [$driver getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set base [string map {\\ {} [ _ ] _ / _ . _} [$net getName]]
+  # A later ECO pass may buffer the same net again: take the first free index
+  set index 0
+  while {[$block findInst ${base}_drive_buffer$index] ne "NULL" || [$block findNet ${base}_driver$index] ne "NULL"} {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block $master ${base}_drive_buffer$index]
+  if {$buffer eq "NULL"} {
+    error "long_net_repeaters: cell ${base}_drive_buffer$index was not made"
+  }
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x - [$master getWidth] / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y - [$master getHeight] / 2))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set driven [odb::dbNet_create $block ${base}_driver$index]
+  if {$driven eq "NULL"} {
+    error "long_net_repeaters: net ${base}_driver$index was not made"
+  }
+  $driver disconnect
+  $driver connect $driven
+  [$buffer findITerm A] connect $driven
+  [$buffer findITerm Y] connect $net
+  return $buffer
 }
 
 # Group the net's loads (within group_um of a group's first load) and drive
