@@ -239,16 +239,14 @@ proc buffer_slow_input_ports {block limit_ps} {
 set port_buffers [buffer_slow_input_ports $block 280.0]
 puts "ECO: [llength $port_buffers] input ports buffered"
 
-# Slew repair below judges a net by its placement estimate. On run 21 it
-# left the test_mode buffer's net, whose routed wire runs up to 160 um to
-# five reset synchronizer inverters, at 411.7 ps at the slow corner after
-# three passes; on run 24 it left 25 pins over the constraints' 280 ps after
-# the second pass, among them two nets of 46 um that scan flip-flops of the
-# smallest size drove at up to 412.3 ps. From the second pass on, when the
-# first pass's slew repair has run and its nets are routed and extracted, a
-# net whose extracted wire breaks 280 ps gets repeaters 45 um apart when it
-# has at most 16 loads spread over more than 80 um, and otherwise a buffer
-# beside its driving cell, BUFx4 for at most 16 loads and BUFx8 for more
+# Slew repair below judges a net by its placement estimate, so it leaves
+# routed nets whose extracted wire breaks the limit, such as a long net to a
+# few scattered loads or a smallest-size flop driving a few tens of um.
+# From the second pass on, when the first pass's slew repair has run and
+# its nets are routed and extracted, a net whose extracted wire breaks the
+# constraints' 280 ps gets repeaters 45 um apart when it has at most 16
+# loads spread over more than 80 um, and otherwise a buffer beside its
+# driving cell, BUFx4 for at most 16 loads and BUFx8 for more
 # (long_net_repeaters.tcl). Both lists are taken before either change.
 source [file join $::env(XCDR_FLOW) long_net_repeaters.tcl]
 set repeaters {}

@@ -8,9 +8,9 @@
 # driver, one buffer each step. An output port on such a net stays on it,
 # and the net is then driven from the end of its own chain. A slow net
 # whose loads lie close together, or that has many loads, is instead driven
-# from a buffer beside its driving cell: on run 24 a scan flip-flop of the
-# smallest size drove two loads about 46 um away at up to 412.3 ps at the
-# slow corner. Legalization and routing follow in the ECO stage.
+# from a buffer beside its driving cell, which mends a weak driver such as
+# the smallest scan flip-flop. Legalization and routing follow in the ECO
+# stage.
 
 # Location of an instance's centre, in database units
 proc long_net_inst_centre {inst} {
