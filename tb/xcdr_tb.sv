@@ -1033,11 +1033,31 @@ module xcdr_tb;
 
   // A line error that forms a comma in the same search as the next ordered set's comma
   task automatic test_fc8_false_comma();
+    logic [31:0] value;
+    real deadline;
     board.word_mode = 1'b1;
     lane_ppm = 50.0;
     ready_pattern = READY_ONE_OF;
     ready_parameter = 40;
     gap_check = 1;
+
+    // Turn a running path off first. A rewrite of the same speed keeps word sync, so the words at their new
+    // offset would be decoded at the old one and passed on until their first comma.
+    if (speed_now != SPEED_OFF) begin
+      open_window("8GFC off before the words move");
+      management.write(REG_SPEED, SPEED_OFF);
+      speed_now = SPEED_OFF;
+      silence_lanes();
+      wait_state(0, 0, 4000.0, "8GFC off");
+      deadline = $realtime + 4000.0;
+      do begin
+        cycles(30);
+        management.read(REG_LANE_STATUS, value);
+      end while (value[1] && $realtime < deadline);
+      if (value[1]) begin
+        fail("8GFC off: lane 0 kept word sync");
+      end
+    end
 
     // Place the words so that the errored character's comma shares a search with the next word's comma
     word_line_offset = 22 + int'($urandom % 18);
