@@ -515,3 +515,5 @@ Records
 * ``run23_mended_decoder.rst``: the mended 8GFC decoder from clean clones
   (runs 23 and 24), the ECO stage's stop on a cell name holding '$', the
   routed core_clk trunk, and run 24's sign-off
+* ``run25_driver_buffers.rst``: run 24's flow with buffers beside the
+  driving cells of slow nets in the ECO stage's second pass

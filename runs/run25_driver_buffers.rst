@@ -1,0 +1,69 @@
+Run 25: buffers beside the drivers of slow nets
+===============================================
+
+Run 25 is ``make route NUM_CORES=11`` in a clean clone of commit
+``612749e``, started at 12:24, followed by ``make signoff NUM_CORES=11`` in
+the same clone once routing ended. Before that second make began, the
+clone was brought to commit ``a1bb052``. Between the two commits only
+ECO-stage files, the long-net repeater test, the testbench and the README
+changed, so every stage up to detailed routing is that of ``a1bb052``, and
+the ECO stage onward ran from ``a1bb052`` itself.
+
+Cause
+-----
+
+Run 24's sign-off missed data slew at seven pins at the slow corner, in
+both modes (412.3 ps at ``u_ebuf_read/_9564_/A`` against 320 ps). Their
+nets are driven by ``SDFHx1`` scan flops, the weakest, to two loads about
+46 um apart. Slew repair reads a net from its placement estimate and left
+them, and the long-net repeaters take only nets of at most 16 loads spread
+over more than 80 um, so the second ECO pass left 25 pins over the
+constraints' 280 ps.
+
+Fix
+---
+
+From the second ECO pass on, every other signal net whose extracted slew
+is over 280 ps gets a buffer beside its driving pin (BUFx4, or BUFx8 above
+16 loads). The driving cell moves to a new net that holds the buffer's
+input, and the net keeps its name, loads and ports
+(``flow/long_net_repeaters.tcl``). ``make long-net-repeaters-test`` buffers
+eight such nets over 100 ps and one output port's net on the placed
+database and checks them. It passed on run 25's placed database and
+failed on a copy whose buffer drove the driving cell's net and on one
+whose short list also took the long nets.
+
+Stages
+------
+
+Every stage up to the end of the first ECO pass read as run 24's: detailed
+routing passed through the same violation counts (21,569, 4,309, 4,386,
+715, 215, 134, 68, 31, 20, 18, 3, 3, 0) and the first ECO pass gave the
+same result. This machine took longer: routed at 15:28, 3 h 4 min after
+the start (run 24: 1 h 39 min on 11 threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 25
+   * - ECO pass 1
+     - 780 clock cells to SLVT; routed setup -39.9 ps, hold -21.8 ps, 75
+       clock pins over 60 ps; 13 split leaf copies, the ``test_mode``
+       buffer (396.0 ps); 117 cells added or resized, 214 nets routed
+       again. The router's first attempt stopped on the pin without an
+       access point of ``u_map_buffer/skid_block[77]$_DFF_P_`` after two
+       passes; the second attempt dropped the wires of 99 nets around it
+       and routed clean (3,361 violations in its first pass). Result at
+       17:38: setup +9.1 ps, hold -15.1 ps, no clock pin over 60 ps, 32
+       pins over 280 ps
+   * - ECO pass 2
+     - repeaters on the four nets that run 24's second pass took (11
+       repeaters), and buffers beside the driving cells of nine nets, from
+       ``u_ebuf_read/_0438_`` (412.1 ps over 46.5 um) and
+       ``u_ebuf_read/_0418_`` (382.2 ps over 46.8 um) down to
+       ``g_lane[2].u_ebuf_write/_0712_`` (282.0 ps over 57.9 um)
+
+The second pass's routing, the threshold swaps and sign-off had not ended
+when this record was written.
+
