@@ -62,8 +62,46 @@ the start (run 24: 1 h 39 min on 11 threads).
        repeaters), and buffers beside the driving cells of nine nets, from
        ``u_ebuf_read/_0438_`` (412.1 ps over 46.5 um) and
        ``u_ebuf_read/_0418_`` (382.2 ps over 46.8 um) down to
-       ``g_lane[2].u_ebuf_write/_0712_`` (282.0 ps over 57.9 um)
+       ``g_lane[2].u_ebuf_write/_0712_`` (282.0 ps over 57.9 um); 60 cells
+       added or resized, 109 nets routed again (violations 980, 330, 302,
+       11, 11, 2, 2, 0). Result at 18:49: setup +9.2 ps, hold +2.7 ps, no
+       clock pin over 60 ps and no pin over 280 ps (run 24: 25 pins)
+   * - threshold swaps
+     - setup +9.17 ps and hold +2.46 ps read; one cell swapped; setup
+       +11.29 ps, hold +2.46 ps
+   * - final database
+     - written at 18:51, 6 h 27 min after the start
 
-The second pass's routing, the threshold swaps and sign-off had not ended
-when this record was written.
+Sign-off
+--------
+
+Sign-off (``runs/signoff_run25.txt``) ended in SIGNOFF PASS on all 28
+groups that apply, 33 minutes after it began; lock, frozen, antenna,
+rebuilt, levels and faults did not apply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 24
+     - Run 25
+   * - electrical
+     - FAIL, 7 pins over 320 ps at the slow corner (412.3 ps worst)
+     - PASS, 13 of 13 items
+   * - setup, slow corner
+     - +11.0 ps func, +56.0 ps shift
+     - +11.3 ps func, +55.5 ps shift
+   * - hold
+     - +2.5 ps fast, +12.3 ps typical, +27.4 ps slow
+     - +2.5 ps fast, +12.3 ps typical, +27.4 ps slow
+   * - placed cells
+     - 52,928
+     - 52,937
+   * - IR drop
+     - 1.45% VDD
+     - 1.45% VDD
+
+The mutants passed 28 of 30 (survivors 3 and 13, as on run 24). The
+clone has no locked limits beside it, so lock did not apply; the limits
+file is the committed one.
 

@@ -336,6 +336,16 @@ standard cells and taps, without the 3,933 um2 of macros.
      - none; DRC and LVS pass
      - 52,928 placed
      - 7,894 with taps (56.3% of the L)
+   * - 25
+     - ``612749e`` from a clean clone, ``make route NUM_CORES=11``; ``a1bb052`` from the ECO stage on, ``make signoff NUM_CORES=11``
+     - final layout; SIGNOFF PASS
+     - +11.3 func, +55.5 shift (sign-off)
+     - not read
+     - +2.5 at the fast corner (sign-off)
+     - none
+     - none; DRC and LVS pass
+     - 52,937 placed
+     - 7,790 (sign-off's cell area)
 
 How the runs went
 -----------------
@@ -461,6 +471,11 @@ clean clones of the mended 8GFC decoder. Both routed in about 1 h 40 min
 from the start, and the ECO stage met hold and clock slew in two passes.
 Run 23's make stopped on a cell name that make had expanded; run 24 is the
 same flow with that mended, in one make. Run 24 met setup, hold, clock slew and gate-level simulation, and sign-off failed only on data slew at seven flop output nets; core_clk skew and insertion, lane skew, lane input registers and utilization missed their targets in the measurements.
+
+Run 25 (``run25_driver_buffers.rst``) is run 24's flow with buffers beside
+the driving cells of the slow nets that the long-net repeaters leave, in
+the ECO stage's second pass. It read as run 24 through the first ECO pass,
+and its sign-off ended in SIGNOFF PASS.
 
 Records
 -------
