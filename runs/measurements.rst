@@ -86,6 +86,36 @@ Each script was seen failing on a damaged input:
      - the core reset synchronizer's input tied inactive
      - ``X check: 600 errors in 600 core cycles``
 
+Results on run 25's final layout after two ECO passes and the threshold
+swaps (``make measure``, the last step of ``make signoff`` in a clean
+clone routed at commit ``612749e`` and finished at commit ``a1bb052``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - register clocks
+     - passes: a clock at all 10,022 clock pins in func and shift mode
+   * - clock report
+     - fails at the slow corner: core_clk skew 96.6 ps and insertion
+       405.8 ps; lane skew 117.2 to 159.1 ps (insertion 248.4 to 294.1 ps
+       passes), lane input registers 124.8 to 138.6 ps. At the fast corner
+       core_clk passes (77.1 ps, 287.1 ps) and lane skew is 95.9 to
+       137.8 ps
+   * - Gray report
+     - passes: spread at most 99.9 ps, latest bit 489.8 ps
+   * - SLVT share
+     - passes: 813 of 52,937 cells (1.5%)
+   * - utilization
+     - fails: 56.3% (cells and taps 7,895 um2, macros 3,933 um2, on an L of
+       21,014 um2), 2.3 points over 54%
+   * - scan shift
+     - passes: 16 chains, 24,056 checks
+   * - four-state check
+     - passes on the synthesized netlist: no unknown control output in 600
+       core cycles
+
 Results on run 24's final layout after two ECO passes and the threshold
 swaps (``make measure``, the last step of ``make signoff`` from a clean
 clone of commit ``f73dd3d``):
