@@ -105,8 +105,8 @@ The mutants passed 28 of 30 (survivors 3 and 13, as on run 24). The
 clone has no locked limits beside it, so lock did not apply; the limits
 file is the committed one.
 
-``make measure`` then gave run 24's figures to within 0.2 ps and one
-placed cell in 10,000: core_clk skew 96.6 ps and insertion 405.8 ps, lane
+``make measure`` then gave run 24's figures to within 0.2 ps and nine
+more placed cells: core_clk skew 96.6 ps and insertion 405.8 ps, lane
 skew 117.2 to 159.1 ps and lane input registers 124.8 to 138.6 ps at the
 slow corner, and utilization 56.3%, all still missed
 (``runs/measurements.rst``). ``make -o final handoff NUM_CORES=3`` ran
